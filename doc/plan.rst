@@ -1,0 +1,529 @@
+Lemonra-PUCCH plan
+==================
+
+Lemonra-PUCCH detects PUCCH format 0 users for two 100 MHz cells with 64 antennas each.
+The SoC carries four copies of the hard macro ``pucch_det``, one flat level on ASAP7,
+closed at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with nine SRAM macros.
+This note is the specification of the block. Its ports, descriptor, record and
+registers are in the Lemonra-PUCCH interface note, which binds wherever the two meet.
+
+Frequency-domain samples arrive on the ingress port half an RB at a time and fill one of
+two ping-pong banks. The lanes read a full bank entry by entry. For every entry (one RB,
+antenna and symbol) a lane rotates the 12 subcarriers by the conjugate base sequence,
+takes a 12-point prime-factor IDFT into delay taps, re-indexes the taps by ``n_cs``,
+removes leakage between neighboring taps, squares the taps and adds the energies into its
+antenna sum. The detection unit merges the lanes' sums, adds them over the symbols of the
+occasion in the window accumulator memory, estimates the noise from the unused shifts,
+flags the used shifts above threshold and sends one 288-bit record per RB. Every lane
+also adds its tap energies before suppression into the per-antenna delay profile of its
+cell, which firmware reads over APB to compute the suppression coefficients.
+
+Sizes and rates
+---------------
+
+The lane count ``NUM_LANES`` (L below) is the sizing parameter of ``pucch_det``. The
+build uses 2 or 3, whichever places nearer 52,000 cells after the first synthesis. One
+lane elaborates and serves reduced load only, because full load needs 1.3 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - lane rate
+     - one entry per 12 cycles, 88.5 M/s
+   * - two lanes
+     - 177.1 M/s
+   * - full load
+     - 2 cells x 32 RBs x 64 antennas x 28,000 symbols/s = 114.7 M/s, 65% of two lanes
+   * - bank
+     - 128 entries (2 RBs x 64 antennas), 256 words of 192 bits
+   * - bank time
+     - 768 cycles with two lanes, against at least 256 cycles to fill
+   * - egress bound
+     - record valid at most 64 cycles after a lane reads the RB's last entry, with ``eg_ready`` high
+
+We split the 64-cycle bound as at most 40 cycles of lane latency (read, rotation, IDFT,
+suppression, energy, antenna sum) and at most 20 cycles for merge, window
+read-modify-write, noise, flags and the record register, which leaves 4 cycles of margin.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 0.941 ns
+     - everything except the APB half of the bridge
+   * - ``pclk``
+     - ``pclk``
+     - 4.0 ns
+     - APB half of the bridge and ``RESET_STATUS``
+
+Each reset port enters a synchronizer (``pucch_rst_sync``) with asynchronous assertion
+and release after two clock edges. Each unit holds a registered copy of its domain's
+synchronized reset and resets its control registers synchronously from it. Datapath
+registers have no reset. ASAP7's scan flops have no asynchronous reset, so only the
+reset synchronizers use one, and they stay out of the scan chains.
+
+A core reset alone clears the banks (both free), the load in progress, the descriptors,
+the lanes, detection with its open occasions and egress queue, the profile words (all
+marked cleared), the error bits and every configuration register. While it is asserted
+``ing_ready``, ``desc_ready`` and ``eg_valid`` are low and every APB access completes
+with ``apb_pslverr``. The core-reset level reaches the ``pclk`` domain through a
+two-stage synchronizer. An APB reset alone clears only the APB half of the bridge and
+``RESET_STATUS``.
+
+Bridge handshake
+~~~~~~~~~~~~~~~~
+
+The bridge crosses each APB access with a four-phase request and acknowledge. The APB
+half registers address, write data and direction, then raises ``req``. The core half
+sees ``req`` through a two-stage synchronizer, performs the access once on its rising
+edge, registers read data and error, and raises ``ack``. The APB half sees ``ack``
+through a two-stage synchronizer, completes the APB access with ``apb_pready`` and lowers
+``req``. The core half then lowers ``ack``. Address and data are held while ``req`` is
+high, and read data and error while ``ack`` is high, so both cross as qualified data.
+
+- The APB half checks the synchronized core-reset level before it raises ``req`` and
+  while it waits for ``ack``. When the level is high it completes the access with
+  ``apb_pslverr`` and lowers ``req``.
+- The APB half's ``ack`` synchronizer resets to 1. After an APB reset the APB half
+  therefore waits until the core half has really lowered ``ack`` before it raises a new
+  request. Without that, a short APB reset in mid-transfer would let the next access
+  meet the old ``ack`` and complete with the old read data.
+- An access that the core half has started is always finished, even when ``req`` falls
+  early because of an APB reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 8 ``pclk`` cycles (32 ns) and 16 ``clk`` cycles. The
+``pclk`` domain needs up to 3 cycles to see the core reset, one more to fail the waiting
+access and lower ``req``, and the core half then needs 3 ``clk`` cycles to see ``req``
+low, which must happen before the core leaves reset. That is 4 ``pclk`` cycles plus 3
+``clk`` cycles, and the limit doubles it. Sixteen ``clk`` cycles clear every pipeline
+register that carries a valid bit through its registered reset copy.
+
+``presetn`` must be low for at least 4 ``pclk`` cycles and 4 ``clk`` cycles, which covers
+the two synchronizer stages and the registered reset copy of the APB half.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``clk`` 0.941 ns, ``pclk`` 4 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``clk`` and ``pclk`` at 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Units
+-----
+
+One module per file, all named ``pucch_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``pucch_det``
+     - top, instantiates ``NUM_LANES`` lanes and the six bank macros
+   * - ``pucch_ingress``
+     - descriptor capture and check, bank fill addresses, bank free and full flags
+   * - ``pucch_sched``
+     - bank read in fixed lane slots, entry issue, commit and reject draining
+   * - ``pucch_lane``
+     - rotation with the base-sequence table, IDFT, re-indexing, suppression, energy, antenna sum
+   * - ``pucch_idft12``
+     - prime-factor IDFT, one shared 3-point and one shared 4-point butterfly with reorder buffers
+   * - ``pucch_profile``
+     - read-modify-write of both delay-profile memories for the lanes and the APB snapshot
+   * - ``pucch_detect``
+     - merge of the lanes' sums, window read-modify-write, noise, flags, record, egress queue
+   * - ``pucch_regs``
+     - configuration and status registers, shadow and active copies
+   * - ``pucch_apb_bridge``
+     - APB slave and the four-phase crossing into the core domain
+   * - wrappers
+     - ``pucch_sram_256x64``, ``pucch_sram_64x256``, ``pucch_icg``, ``pucch_sync``, ``pucch_rst_sync``
+
+Ingress
+~~~~~~~
+
+Each bank is free, filling or full. A descriptor is accepted into a free bank (bank A
+first after reset, then alternating) and checked at once. Beat ``w`` of the load is
+registered and written to word ``w`` of the three macros of the bank in the next cycle.
+After the last beat the bank is full and holds its descriptor and validity. The
+scheduler frees it after issuing its last entry, or after rejecting it.
+
+Scheduler and lane schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A free-running frame phase counts 0 to 11. With ``rst_n`` sampled high at rising edge
+``k``, the units' reset copies fall at edge ``k+2``, and the phase is 0 in the cycle from
+edge ``k+2`` to ``k+3``. A read "at cycle ``t``" below means that the macro's address is
+driven in cycle ``t`` and its data is registered by the scheduler at edge ``t+2``.
+
+Lane ``l`` owns the bank port at phases ``(12/L) l`` and ``(12/L) l + 1``, so
+the bank port is never contended and the ingress writes the other bank.
+
+The scheduler takes the full banks in the order they were filled. A bank whose last beat
+is transferred in cycle ``T`` starts at the first phase-0 cycle ``S >= T + 2`` at which the
+previous bank has issued its last entry, no drain is pending and an egress slot is free. A valid bank with a pending commit of its cell that qualifies (see the
+interface note) first waits until lanes and detection are empty, then commits. An invalid
+bank waits the same way, then closes the occasions of its RBs in detection, sets
+``ERROR.DESC`` and is freed without lane work.
+
+Entries are issued in order, entry ``e`` to lane ``e mod L``, at that lane's slot
+phases. Without stalls entry ``e`` of a bank started at cycle ``S`` is read at cycles
+``S + 12 floor(e/L) + (12/L)(e mod L)`` (word ``2e``) and one cycle later (word
+``2e+1``). The first entry of an RB is issued only when detection has reserved an egress
+slot for the RB. Back-pressure on ``eg_ready`` therefore stops the scheduler at an RB
+boundary and never reaches a lane, and a lane never stalls. A missed slot is lost, and
+the entry waits for the next slot of its lane.
+
+Each lane keeps its own antenna sum per RB and hands it to detection after its last entry
+of that RB. The scheduler marks a lane's first and last entry of each RB.
+
+Lane
+~~~~
+
+A lane accepts one entry every 12 cycles. Its stages are the two bank words, rotation,
+the 3-point stage (four butterflies), the 4-point stage (three butterflies), re-indexing,
+suppression (one tap per cycle), energy, and the antenna sum. The IDFT and suppression
+stages keep double buffers so that one entry's taps are suppressed while the next
+entry's IDFT runs. A tap can only be suppressed once its two neighbors exist, which
+happens at the end of the 4-point stage.
+
+The antenna sum is a single-cycle 21-bit saturating add of one tap per cycle. Suppression
+multiplier operand registers are loaded only for a valid entry of a cell whose bypass is
+off, and hold their value otherwise.
+
+Delay profile
+~~~~~~~~~~~~~
+
+Each lane delivers its entry's 12 profile increments, computed from the taps before
+suppression, together with the cell and antenna. The profile unit reads the antenna's
+word in that cycle and writes the sum back 3 cycles later. Lane ``l`` delivers at a fixed
+phase offset from its bank slot, so lane reads fall on distinct phases that are
+``12/L`` apart, and a write 3 cycles after a read never meets another lane's read, since 3
+is not a multiple of 4, 6 or 12. The APB snapshot takes a cycle with no lane read or
+write. At two lanes 4 of 12 phases carry lane accesses.
+
+Lanes hold different antennas at any time, and the same antenna returns only 64 entries
+later, so updates of one word never overlap. Each memory has 64 cleared bits in flops. A
+write-back adds to zero when its word's bit is set and clears the bit.
+
+Detection
+~~~~~~~~~
+
+Detection collects the L sums of an RB, merges them, and then handles the window word of
+the RB (address ``32 cell + rb``) by the symbol's place in its occasion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - open bit
+     - window
+     - record
+     - open bit after
+   * - first and last
+     - any
+     - none
+     - from the merged sum
+     - 0
+   * - first, not last
+     - any
+     - write the merged sum
+     - none
+     - 1
+   * - not first, not last
+     - 1
+     - read, add, write
+     - none
+     - 1
+   * - last, not first
+     - 1
+     - read and add
+     - from the sum
+     - 0
+   * - not first
+     - 0
+     - none
+     - none, ``ERROR.ORPHAN`` set
+     - 0
+
+The open bits (64, in flops) are cleared by a core reset and by a rejected load for its
+RBs. A record is never built from a sum whose first symbol is missing. A window word is
+read only when the RB's last partial sum arrives, which is after the previous write of the
+same word, so read-modify-writes stay in order without forwarding.
+
+The egress queue holds two records. The scheduler reserves a slot at the start of each
+RB and the slot is released when the record leaves. Two slots cover the RB in detection
+and the next RB's start, so full throughput needs no more with ``eg_ready`` high.
+
+Number formats
+--------------
+
+Samples enter as 16-bit I and Q. Values are 18-bit from the rotation to the suppression
+output. Coefficients are 12-bit complex with 11 fraction bits. Energies, antenna sums,
+window sums and profile words are 21-bit unsigned. Every narrowing adds half an LSB,
+shifts right (floor) and saturates to the target range; ``sat_n`` below means
+saturation to an ``n``-bit two's complement range, ``usat_n`` to ``0 .. 2^n - 1``, and
+``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``. The reference model computes the same
+integers, and every RTL output must equal it bit for bit.
+
+Rotation
+~~~~~~~~
+
+The base sequence of group ``u`` is ``r(n) = exp(j phi(n) pi/4)`` with ``phi`` from TS
+38.211 table 5.2.2.2-2. Multiplying by its conjugate is a rotation by an odd multiple of
+45 degrees, which we take without the factor ``1/sqrt(2)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``phi(n)``
+     - ``(c_re, c_im)``
+   * - 1
+     - (1, -1)
+   * - -1
+     - (1, 1)
+   * - 3
+     - (-1, -1)
+   * - -3
+     - (-1, 1)
+
+``y_re[n] = c_re x_re[n] - c_im x_im[n]`` and ``y_im[n] = c_im x_re[n] + c_re x_im[n]``.
+The result has 17 bits and needs no narrowing, and ``y`` is ``sqrt(2)`` times the true
+rotation.
+
+IDFT
+~~~~
+
+``t[k] = sum_n y[n] exp(+j 2 pi n k / 12)``, computed by the Good-Thomas mapping with
+``n = (4 n1 + 3 n2) mod 12`` and ``k = (4 k1 + 9 k2) mod 12``, ``n1, k1`` in 0 to 2,
+``n2, k2`` in 0 to 3. The 3-point stage comes first.
+
+3-point stage, for each ``n2``, with ``a, b, c`` the samples at ``n1`` = 0, 1, 2:
+
+- ``s = b + c``, ``d = b - c``, ``p = 2a - s`` (exact)
+- ``q = rnd(14189 d, 13)`` for the real and imaginary parts, which is ``sqrt(3) d``
+- ``2X0 = 2a + 2s``, ``2X1 = (p_re - q_im, p_im + q_re)``, ``2X2 = (p_re + q_im, p_im - q_re)``
+- ``Z[n2][k1] = sat_18(rnd(2X_k1, 2))``, which is ``X/2``
+
+4-point stage, for each ``k1``, with ``a, b, c, d`` the values ``Z[n2][k1]`` at ``n2`` = 0 to 3:
+
+- ``X0 = a + b + c + d``, ``X1 = a + jb - c - jd``, ``X2 = a - b + c - d``, ``X3 = a - jb - c + jd``
+- ``t[(4 k1 + 9 k2) mod 12] = sat_18(rnd(X_k2, 2))``
+
+In all, ``t`` is the 12-point IDFT of the rotated samples times ``sqrt(2)/8``.
+
+Re-indexing
+~~~~~~~~~~~
+
+Taps are re-indexed by cyclic shift at the IDFT output, before the profile and
+suppression: ``v[j] = t[(-j - n_cs) mod 12]``. A user at shift ``j`` then lands at ``v[j]``
+in every symbol, whatever ``n_cs``, and channel delay moves its energy to lower ``j``.
+The profile, the coefficients ``a[j]`` and ``b[j]``, and the record are all indexed by
+``j``.
+
+Suppression
+~~~~~~~~~~~
+
+``w[j] = v[j] - a[j] v[j-1] - b[j] v[j+1]`` with indices mod 12 and complex products:
+
+- ``P = (v[j] << 11) - a[j] v[j-1] - b[j] v[j+1]``, exact for the real and imaginary parts
+- ``w[j] = sat_18(rnd(P, 11))``
+
+With ``BYPASS`` set for the cell, ``w[j] = v[j]``.
+
+Energies and sums
+~~~~~~~~~~~~~~~~~
+
+- Energy: ``E[j] = usat_21(rnd(w_re^2 + w_im^2, 14))``.
+- Profile increment: ``F[j] = rnd(usat_21(rnd(v_re^2 + v_im^2, 14)), 8)``, at most 8192.
+- Profile tap: ``usat_21(old + F[j])``, with ``old`` = 0 for a cleared word. A saturating
+  add sets ``ERROR.PROFILE_SAT`` for the cell.
+- Antenna sum of a lane: ``A[j] = E[j]`` at its first entry of the RB, then
+  ``A[j] = usat_21(A[j] + E[j])``.
+- Merge: ``M[j] = usat_21(sum over lanes of A[j])``. Saturating addition of non-negative
+  values does not depend on order, so ``M`` equals ``usat_21`` of the sum of all 64 energies
+  and does not depend on L.
+- Window: ``W[j] = M[j]`` at the first symbol, else ``usat_21(W_old[j] + M[j])``.
+
+The profile shift of 8 bits lets a tap take 32,768 increments of 64 (an energy of 16,384)
+before it saturates, which is 36.6 ms at full load, against a clear interval of 10 ms.
+
+Noise and flags
+~~~~~~~~~~~~~~~
+
+- ``n`` = number of shifts ``j`` with mask bit 0, ``S`` = sum of their ``W[j]`` (25 bits).
+- ``R[n] = round(65536 / n)``: 65536, 32768, 21845, 16384, 13107, 10923, 9362, 8192, 7282, 6554, 5958, 5461 for ``n`` = 1 to 12.
+- ``noise = usat_18(rnd(S R[n], 19))``, which is ``S / (8 n)``. With ``n`` = 0 it is the cell's ``NOISE_FLOOR``.
+- ``detected[j] = mask[j] and (32 W[j] > THRESHOLD noise)``. ``THRESHOLD`` has 8 fraction
+  bits, so a shift is flagged when its energy exceeds ``THRESHOLD / 256`` times the mean
+  energy of the unused shifts.
+
+Configuration
+-------------
+
+Configuration lives in the ``clk`` domain. Each cell has its coefficients, bypass,
+threshold and noise floor in a shadow and an active copy. A commit copies shadow to
+active before a load of the cell that has ``slot_start`` set, or before the cell's first
+load after a core reset, once lanes and detection are empty. Format 0 occasions never
+cross a slot, so every occasion sees one set. Committing on ``slot_start`` instead of a
+change of slot number also serves a cell whose traffic always falls in the same slot
+number.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - words x bits
+     - use
+   * - ingress banks A and B
+     - ``fakeram_256x64``
+     - 6
+     - 256 x 64 each, three per bank
+     - 128 entries of 384 bits
+   * - delay profiles
+     - ``fakeram7_64x256``
+     - 2
+     - 64 x 256
+     - one per cell, word = antenna, bits ``21t+20 : 21t`` = tap ``t``
+   * - window accumulators
+     - ``fakeram7_64x256``
+     - 1
+     - 64 x 256
+     - word ``32 cell + rb``, bits ``21j+20 : 21j`` = shift ``j``
+
+Every macro sits behind a wrapper (``pucch_sram_256x64``, ``pucch_sram_64x256``), with a
+behavioral model of our own for simulation, because the kit ships no model for
+``fakeram7_64x256`` and its model for ``fakeram_256x64`` ORs writes. Both Liberty views
+are typical only, so the macros take the 10% derate. Macro instance paths are
+``u_bank_a0`` to ``u_bank_a2`` and ``u_bank_b0`` to ``u_bank_b2`` (each ``/u_macro``),
+``u_profile/u_mem0``, ``u_profile/u_mem1`` and ``u_detect/u_window``. Bank macro ``i``
+holds bits ``64i`` to ``64i+63`` of each bank word.
+
+Where requests meet on one address:
+
+- Bank words: the ingress writes only a filling bank and the lanes read only a full one.
+- Profile words: see `Delay profile`_ and the interface note. Lane updates of one word
+  never overlap, the APB snapshot uses free cycles and its order against an update is
+  free, and a clear wins over the old value for every later write-back.
+- Window words: one read-modify-write per RB in order, no forwarding needed.
+
+Power
+-----
+
+Standard-cell power is measured at TT, 0.7 V, 25 C from three windows of the testbench
+workload. Idle must be at most 16% of full load, and one cell at a third of full RB load
+with suppression bypassed at most 40%. Every register group sits behind a clock gate in
+``pucch_icg`` (``ICGx*_ASAP7_75t_R``), whose test enable is ``scan_en``. Lane stages are
+gated by the lane's valid pipeline and the suppression stages by valid and not bypass.
+Configuration, profile snapshot and egress queue registers are gated by their rare write
+enables. Gate enables are registered one cycle early and replicated, one flop per group
+of gates, because the gate's clock arrives early and the enables fan out to hundreds of
+flops. Static IR drop stays within 3% per rail with every SRAM taken as 1.5 mW. SLVT
+cells are at most 28% of all cells.
+
+Scan
+----
+
+Scan is inserted after synthesis by our own odb scripts, because ``scan_replace`` fails
+on ASAP7. Plain flops are swapped for ``SDFH`` cells, whose only output is QN, so chains
+invert. Eight chains are stitched by location: chain 0 holds the ``pclk`` domain and
+chains 1 to 7 the ``clk`` domain, so no lockup latch is needed. The reset and data
+synchronizers stay out of the chains. The scan ports stand in the RTL with
+``scan_out`` tied low.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long side south, sized for 53% utilization of cells and
+macros together after the scan flops replace the plain ones. The first synthesis fixes
+the size, and the outline is frozen with the RTL.
+
+::
+
+   north  APB, clk, rst_n, pclk, presetn, scan
+   +----------------------------------------------------------------------+
+   |      [profile 0]          bridge, registers          [profile 1]     |
+   |                                                                      |
+   |              lane 0                         lane 1                   |
+   |                                                            [window]  |
+   | [A0|B0] [A1|B1] [A2|B2]     scheduler            detection, queue    |
+   |    ingress registers          descriptor         egress registers    |
+   +----------------------------------------------------------------------+
+   south  ingress, descriptor, egress (550 pins)
+
+- The bank macros stand in one row of three pairs above a band of standard-cell rows
+  along the south edge. Pair ``i`` holds bits ``64i`` to ``64i+63`` of banks A and B,
+  mirrored so that both pin edges face one shared channel, which holds the write data
+  register, the read multiplexer of that slice and room for about five hold buffers on
+  every macro input.
+- The lanes take the middle band above the bank row, lane 0 west of center and lane 1 east.
+- Detection, the egress queue and the window macro take the south-east, beside the
+  egress pins.
+- The profile macros stand against the north edge above the lanes, near the APB bridge.
+- Between a macro and the core edge, or between two macros, the gap is zero or at least
+  15 um, because shorter row segments get no tap cell.
+- Signals use M1 to M7. M8 and M9 carry only the power grid, whose M9 straps are the
+  block's supply pins.
+
+Verification plan
+-----------------
+
+The reference model (``model/``) computes every record, error bit and profile word from
+the descriptors, samples and register writes, and writes the testbench's cases into
+``tests/cases/``. The self-checking testbench drives the ports only and compares every
+record and register read with the model. Its runs are listed in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - sustained throughput
+     - entries per microsecond over a steady window, at least 170 (prints ``FIGURE throughput_mps``)
+   * - workload
+     - full load on both cells with suppression, one cell at a third of full RB load bypassed, idle; prints the window bounds
+   * - egress bound
+     - an assertion on every RB with ``eg_ready`` high, in every run
+   * - resets
+     - each reset alone in mid-traffic, an access on every port in the first cycle after each reset ends, both resets at their minimum length alone and together from a random state and in each cycle of the APB handshake
+   * - commits
+     - commit mid-bank, between the symbols of an occasion, with ``eg_ready`` low, with a write while pending, and on a cell that always uses the same slot number
+   * - descriptors
+     - every count of unused shifts from 0 to 12, first RB 31 with two RBs, out-of-range ``u`` and ``n_cs``, a rejected first symbol followed by a valid last symbol
+   * - profiles
+     - reads right after reset and after a clear, an update across a clear, saturation
+   * - hopping
+     - two symbols with different ``u`` and ``n_cs``, egress held back across a slot change
+
+An assertion in the profile unit checks that no profile macro sees more than one access
+in a cycle. Own scripts elaborate and simulate the bench at 1 and 3 lanes.
