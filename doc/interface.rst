@@ -337,7 +337,7 @@ live in the ``clk`` domain and are reset by the core reset.
    * - 0x008
      - ``STATUS``
      - RO
-     - 1:0 ``COMMIT_PENDING`` by cell, 8 ``IDLE``: no bank full or in use, lanes and detection empty
+     - 1:0 ``COMMIT_PENDING`` by cell, 8 ``IDLE``: no bank full or being read, lanes and detection empty (a bank being filled does not count)
      - 0x100
    * - 0x00C
      - ``ERROR``
@@ -422,7 +422,8 @@ that has been cleared and not updated since reads as 0.
 
 A write of 1 to ``PROFILE_CLEAR`` bit ``c`` marks the 64 words of cell ``c`` as cleared.
 Each later lane update of a cleared word adds its energies to zero instead of the old
-value, so an update that was in flight across the clear lands in the new window. A core
+value, so an update that was in flight across the clear lands in the new window. A
+write-back in the same cycle as the clear belongs to the old window and is cleared with it. A core
 reset clears both profiles the same way. Profile taps saturate at 2^21 - 1 and set
 ``ERROR.PROFILE_SAT`` for the cell.
 

@@ -313,8 +313,8 @@ The base sequence of group ``u`` is ``r(n) = exp(j phi(n) pi/4)`` with ``phi`` f
      - (-1, 1)
 
 ``y_re[n] = c_re x_re[n] - c_im x_im[n]`` and ``y_im[n] = c_im x_re[n] + c_re x_im[n]``.
-The result has 17 bits and needs no narrowing, and ``y`` is ``sqrt(2)`` times the true
-rotation.
+The result fits 18 bits and needs no narrowing (it reaches +65536 only when both inputs
+are -32768), and ``y`` is ``sqrt(2)`` times the true rotation.
 
 IDFT
 ~~~~

@@ -1,0 +1,786 @@
+// Lane datapath from the two bank words of an entry to its profile increments and antenna sum.
+module pucch_lane #(
+  parameter int LANE = 0,
+  parameter int NUM_LANES = 2
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         issue_valid,
+  input  logic         issue_cell,
+  input  logic [4:0]   issue_rb,
+  input  logic [5:0]   issue_antenna,
+  input  logic [4:0]   issue_u,
+  input  logic [3:0]   issue_ncs,
+  input  logic         issue_first,
+  input  logic         issue_last,
+  input  logic [191:0] bank_rdata,
+  input  logic [1:0]   cfg_bypass,
+  input  logic [575:0] cfg_coef_a,
+  input  logic [575:0] cfg_coef_b,
+  output logic         prof_valid,
+  output logic         prof_cell,
+  output logic [5:0]   prof_antenna,
+  output logic [167:0] prof_incr,
+  output logic         sum_valid,
+  output logic         sum_cell,
+  output logic [4:0]   sum_rb,
+  output logic [251:0] sum_data,
+  output logic         busy
+);
+
+  function automatic logic signed [17:0] saturate(input logic signed [21:0] value);
+    if (value > 22'sd131071)
+      return 18'sd131071;
+    else if (value < -22'sd131072)
+      return -18'sd131072;
+    else
+      return value[17:0];
+  endfunction
+
+  function automatic logic [20:0] saturate_unsigned(input logic [21:0] value);
+    if (value[21])
+      return 21'h1fffff;
+    else
+      return value[20:0];
+  endfunction
+
+  function automatic logic [3:0] modulo12(input logic [4:0] value);
+    if (value >= 5'd12)
+      return 4'(value - 5'd12);
+    else
+      return value[3:0];
+  endfunction
+
+  // CARRY-SAVE ARITHMETIC
+  typedef logic [35:0] row_set_t [32];
+
+  // Reduces count rows to target rows with 3:2 counters, modulo 2^36.
+  function automatic row_set_t compress(input row_set_t rows, input int count, input int target);
+    row_set_t work;
+    int       size;
+    int       groups;
+    work = rows;
+    size = count;
+    while (size > target) begin
+      groups = size / 3;
+      if (size - groups < target)
+        groups = size - target;
+      for (int g = 0; g < groups; g++) begin
+        logic [35:0] x;
+        logic [35:0] y;
+        logic [35:0] z;
+        x = work[3*g];
+        y = work[3*g+1];
+        z = work[3*g+2];
+        work[2*g] = x ^ y ^ z;
+        work[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+      end
+      for (int r = 3 * groups; r < size; r++)
+        work[r-groups] = work[r];
+      size = size - groups;
+    end
+    return work;
+  endfunction
+
+  // Radix-4 Booth digit {negative, two, one} of bits 2k+1, 2k, 2k-1
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: return 3'b001;
+      3'b011:         return 3'b010;
+      3'b100:         return 3'b110;
+      3'b101, 3'b110: return 3'b101;
+      default:        return 3'b000;
+    endcase
+  endfunction
+
+  // A negative digit gives the complement of the row, and its +1 is added separately.
+  function automatic logic [19:0] booth_pattern(input logic [2:0] digit, input logic [18:0] value);
+    logic [19:0] magnitude;
+    magnitude = ({20{digit[0]}} & {value[18], value}) | ({20{digit[1]}} & {value, 1'b0});
+    return magnitude ^ {20{digit[2]}};
+  endfunction
+
+  // Every signed Booth row has its sign bit inverted, and the offset takes 2^19 off per row.
+  function automatic logic [35:0] booth_offset(input int rows);
+    logic [35:0] total;
+    total = '0;
+    for (int k = 0; k < rows; k++)
+      total = total + (36'd1 << (19 + 2*k));
+    return total;
+  endfunction
+
+  // Rows of re^2 + im^2 + offset. The +1 of a negative digit goes into a free bit below
+  // the next row.
+  function automatic row_set_t square_rows(input logic [17:0] re, input logic [17:0] im, input logic [35:0] offset);
+    row_set_t    rows;
+    logic [17:0] value;
+    logic [18:0] extended;
+    logic [2:0]  digit;
+    logic [19:0] pattern;
+    logic        negative;
+    logic [1:0]  last_negative;
+    rows = '{default: '0};
+    for (int part = 0; part < 2; part++) begin
+      value = (part == 0) ? re : im;
+      extended = {value, 1'b0};
+      negative = 1'b0;
+      for (int k = 0; k < 9; k++) begin
+        digit = booth_digit(extended[2*k +: 3]);
+        pattern = booth_pattern(digit, {value[17], value});
+        rows[1 + 9*part + k] = 36'({~pattern[19], pattern[18:0]}) << (2*k);
+        if (k > 0)
+          rows[1 + 9*part + k][2*k-2] = negative;
+        negative = digit[2];
+      end
+      last_negative[part] = negative;
+    end
+    rows[0] = offset | (36'({last_negative[0] & last_negative[1], last_negative[0] ^ last_negative[1]}) << 16);
+    return rows;
+  endfunction
+
+  // ENTRY PIPELINE
+  logic        rst_q;
+  logic [26:1] entry_stage;  // entry_stage[k]: an entry was issued k cycles ago
+
+  always_ff @(posedge clk) rst_q <= rst;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      entry_stage <= '0;
+    else
+      entry_stage <= {entry_stage[25:1], issue_valid};
+  end
+
+  // ENTRY FIELDS
+  // The issue fields are shared by all lanes and last one cycle, so this register takes
+  // them on the ungated clock.
+  logic       front_cell;
+  logic [4:0] front_rb;
+  logic [5:0] front_antenna;
+  logic [4:0] front_u;
+  logic [3:0] front_ncs;
+  logic       front_first;
+  logic       front_last;
+  logic       front_suppress;
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      front_cell <= issue_cell;
+      front_rb <= issue_rb;
+      front_antenna <= issue_antenna;
+      front_u <= issue_u;
+      front_ncs <= issue_ncs;
+      front_first <= issue_first;
+      front_last <= issue_last;
+      front_suppress <= !cfg_bypass[issue_cell];
+    end
+  end
+
+  // TAP CONTROL
+  logic       tap_run;
+  logic       tap_suppress;
+  logic [3:0] tap_index;
+  logic       tap_run_next;
+  logic       tap_suppress_next;
+  logic       middle_suppress;
+
+  assign tap_run_next = entry_stage[14] | (tap_run & (tap_index != 4'd11));
+  assign tap_suppress_next = entry_stage[14] ? middle_suppress : (tap_suppress & (tap_index != 4'd11));
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      tap_run <= 1'b0;
+      tap_suppress <= 1'b0;
+      tap_index <= '0;
+    end else begin
+      tap_run <= tap_run_next;
+      tap_suppress <= tap_suppress_next;
+      if (entry_stage[14])
+        tap_index <= '0;
+      else if (tap_run)
+        tap_index <= tap_index + 4'd1;
+    end
+  end
+
+  // Flags of the tap held in each register stage, 0 for the operand stage.
+  logic [4:0] stage_valid;
+  logic [1:0] stage_suppress;
+  logic [4:0] stage_end;
+  logic [4:0] stage_first;
+  logic [4:0] stage_last;
+  logic       support_first;
+  logic       support_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      stage_valid <= '0;
+      stage_suppress <= '0;
+    end else begin
+      stage_valid <= {stage_valid[3:0], tap_run};
+      stage_suppress <= {stage_suppress[0], tap_suppress};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_end <= {stage_end[3:0], tap_index == 4'd11};
+    stage_first <= {stage_first[3:0], support_first};
+    stage_last <= {stage_last[3:0], support_last};
+  end
+
+  // CLOCK GATES
+  // Each enable flop holds the value that the stage's valid flag takes one cycle later.
+  logic enable_info_q;
+  logic enable_word0_q;
+  logic enable_word1_q;
+  logic enable_rotation_q;
+  logic enable_current_q;
+  logic enable_operand_q;
+  logic enable_delay_q;
+  logic enable_product_q;
+  logic enable_result_q;
+  logic enable_square_q;
+  logic enable_energy_q;
+  logic enable_sum_q;
+  logic clk_info;
+  logic clk_word0;
+  logic clk_word1;
+  logic clk_rotation;
+  logic clk_current;
+  logic clk_operand;
+  logic clk_delay;
+  logic clk_product;
+  logic clk_result;
+  logic clk_square;
+  logic clk_energy;
+  logic clk_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      enable_info_q <= 1'b0;
+      enable_word0_q <= 1'b0;
+      enable_word1_q <= 1'b0;
+      enable_rotation_q <= 1'b0;
+      enable_current_q <= 1'b0;
+      enable_operand_q <= 1'b0;
+      enable_delay_q <= 1'b0;
+      enable_product_q <= 1'b0;
+      enable_result_q <= 1'b0;
+      enable_square_q <= 1'b0;
+      enable_energy_q <= 1'b0;
+      enable_sum_q <= 1'b0;
+    end else begin
+      enable_info_q <= issue_valid | (|entry_stage[5:3]) | entry_stage[11] | entry_stage[13] | entry_stage[25];
+      enable_word0_q <= entry_stage[1] | (|entry_stage[5:3]);
+      enable_word1_q <= |entry_stage[5:2];
+      enable_rotation_q <= |entry_stage[6:3];
+      enable_current_q <= tap_run_next;
+      enable_operand_q <= tap_suppress_next;
+      enable_delay_q <= tap_run;
+      enable_product_q <= tap_suppress;
+      enable_result_q <= stage_valid[0];
+      enable_square_q <= stage_valid[1];
+      enable_energy_q <= stage_valid[2];
+      enable_sum_q <= stage_valid[3];
+    end
+  end
+
+  pucch_icg u_gate_info (
+    .clk         (clk),
+    .enable      (enable_info_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_info)
+  );
+
+  pucch_icg u_gate_word0 (
+    .clk         (clk),
+    .enable      (enable_word0_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_word0)
+  );
+
+  pucch_icg u_gate_word1 (
+    .clk         (clk),
+    .enable      (enable_word1_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_word1)
+  );
+
+  pucch_icg u_gate_rotation (
+    .clk         (clk),
+    .enable      (enable_rotation_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rotation)
+  );
+
+  pucch_icg u_gate_current (
+    .clk         (clk),
+    .enable      (enable_current_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_current)
+  );
+
+  pucch_icg u_gate_operand (
+    .clk         (clk),
+    .enable      (enable_operand_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
+  pucch_icg u_gate_delay (
+    .clk         (clk),
+    .enable      (enable_delay_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_delay)
+  );
+
+  pucch_icg u_gate_product (
+    .clk         (clk),
+    .enable      (enable_product_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_product)
+  );
+
+  pucch_icg u_gate_result (
+    .clk         (clk),
+    .enable      (enable_result_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_result)
+  );
+
+  pucch_icg u_gate_square (
+    .clk         (clk),
+    .enable      (enable_square_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_square)
+  );
+
+  pucch_icg u_gate_energy (
+    .clk         (clk),
+    .enable      (enable_energy_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_energy)
+  );
+
+  pucch_icg u_gate_sum (
+    .clk         (clk),
+    .enable      (enable_sum_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sum)
+  );
+
+  // BASE SEQUENCES
+  // Values of phi(n) for n = 0 to 11, TS 38.211 table 5.2.2.2-2.
+  logic signed [2:0] phi [12];
+
+  always_comb begin
+    case (front_u)
+      5'd0:    phi = '{-3,  1, -3, -3, -3,  3, -3, -1,  1,  1,  1, -3};
+      5'd1:    phi = '{-3,  3,  1, -3,  1,  3, -1, -1,  1,  3,  3,  3};
+      5'd2:    phi = '{-3,  3,  3,  1, -3,  3, -1,  1,  3, -3,  3, -3};
+      5'd3:    phi = '{-3, -3, -1,  3,  3,  3, -3,  3, -3,  1, -1, -3};
+      5'd4:    phi = '{-3, -1, -1,  1,  3,  1,  1, -1,  1, -1, -3,  1};
+      5'd5:    phi = '{-3, -3,  3,  1, -3, -3, -3, -1,  3, -1,  1,  3};
+      5'd6:    phi = '{ 1, -1,  3, -1, -1, -1, -3, -1,  1,  1,  1, -3};
+      5'd7:    phi = '{-1, -3,  3, -1, -3, -3, -3, -1,  1, -1,  1, -3};
+      5'd8:    phi = '{-3, -1,  3,  1, -3, -1, -3,  3,  1,  3,  3,  1};
+      5'd9:    phi = '{-3, -1, -1, -3, -3, -1, -3,  3,  1,  3, -1, -3};
+      5'd10:   phi = '{-3,  3, -3,  3,  3, -3, -1, -1,  3,  3,  1, -3};
+      5'd11:   phi = '{-3, -1, -3, -1, -1, -3,  3,  3, -1, -1,  1, -3};
+      5'd12:   phi = '{-3, -1,  3, -3, -3, -1, -3,  1, -1, -3,  3,  3};
+      5'd13:   phi = '{-3,  1, -1, -1,  3,  3, -3, -1, -1, -3, -1, -3};
+      5'd14:   phi = '{ 1,  3, -3,  1,  3,  3,  3,  1, -1,  1, -1,  3};
+      5'd15:   phi = '{-3,  1,  3, -1, -1, -3, -3, -1, -1,  3,  1, -3};
+      5'd16:   phi = '{-1, -1, -1, -1,  1, -3, -1,  3,  3, -1, -3,  1};
+      5'd17:   phi = '{-1,  1,  1, -1,  1,  3,  3, -1, -1, -3,  1, -3};
+      5'd18:   phi = '{-3,  1,  3,  3, -1, -1, -3,  3,  3, -3,  3, -3};
+      5'd19:   phi = '{-3, -3,  3, -3, -1,  3,  3,  3, -1, -3,  1, -3};
+      5'd20:   phi = '{ 3,  1,  3,  1,  3, -3, -1,  1,  3,  1, -1, -3};
+      5'd21:   phi = '{-3,  3,  1,  3, -3,  1,  1,  1,  1,  3, -3,  3};
+      5'd22:   phi = '{-3,  3,  3,  3, -1, -3, -3, -1, -3,  1,  3, -3};
+      5'd23:   phi = '{ 3, -1, -3,  3, -3, -1,  3,  3,  3, -3, -1, -3};
+      5'd24:   phi = '{-3, -1,  1, -3,  1,  3,  3,  3, -1, -3,  3,  3};
+      5'd25:   phi = '{-3,  3,  1, -1,  3,  3, -3,  1, -1,  1, -1,  1};
+      5'd26:   phi = '{-1,  1,  3, -3,  1, -1,  1, -1, -1, -3,  1, -1};
+      5'd27:   phi = '{-3, -3,  3,  3,  3, -3, -1,  1, -3,  3,  1, -3};
+      5'd28:   phi = '{ 1, -1,  3,  1,  1, -1, -1, -1,  1,  3, -3,  1};
+      5'd29:   phi = '{-3,  3, -3,  3, -3, -3,  3, -1, -1,  1,  3, -3};
+      default: phi = '{default: 1};
+    endcase
+  end
+
+  // ENTRY INFORMATION
+  // The conjugate of exp(j phi pi/4), scaled by sqrt(2), is c_re + j c_im. Each sample
+  // keeps the signs of c_re and c_im.
+  logic [11:0] negate_re;
+  logic [11:0] negate_im;
+  logic        middle_cell;
+  logic [4:0]  middle_rb;
+  logic [5:0]  middle_antenna;
+  logic [3:0]  middle_ncs;
+  logic        middle_first;
+  logic        middle_last;
+  logic        support_cell;
+  logic [4:0]  support_rb;
+  logic [5:0]  support_antenna;
+  logic        tail_cell;
+  logic [4:0]  tail_rb;
+  logic [5:0]  tail_antenna;
+
+  always_ff @(posedge clk_info) begin
+    if (entry_stage[1]) begin
+      for (int n = 0; n < 12; n++) begin
+        negate_re[n] <= (phi[n] == 3'sd3) || (phi[n] == -3'sd3);
+        negate_im[n] <= phi[n] > 3'sd0;
+      end
+    end else if (|entry_stage[6:4]) begin
+      negate_re <= {negate_re[2:0], negate_re[11:3]};
+      negate_im <= {negate_im[2:0], negate_im[11:3]};
+    end
+    if (entry_stage[12]) begin
+      middle_cell <= front_cell;
+      middle_rb <= front_rb;
+      middle_antenna <= front_antenna;
+      middle_ncs <= front_ncs;
+      middle_first <= front_first;
+      middle_last <= front_last;
+      middle_suppress <= front_suppress;
+    end
+    if (entry_stage[14]) begin
+      support_cell <= middle_cell;
+      support_rb <= middle_rb;
+      support_antenna <= middle_antenna;
+      support_first <= middle_first;
+      support_last <= middle_last;
+    end
+    if (entry_stage[26]) begin
+      tail_cell <= support_cell;
+      tail_rb <= support_rb;
+      tail_antenna <= support_antenna;
+    end
+  end
+
+  // BANK WORDS
+  // The samples rotate by three places per cycle, so group n2 always finds its samples
+  // n = 3 n2, 3 n2 + 4 and 3 n2 + 8 (mod 12) at places 0, 4 and 8.
+  logic [31:0] sample [12];
+  logic [31:0] sample_low [6];   // word 2e
+  logic [31:0] sample_high [6];  // word 2e+1
+
+  always_ff @(posedge clk_word0) begin
+    for (int n = 0; n < 6; n++) begin
+      if (entry_stage[2])
+        sample_low[n] <= bank_rdata[32*n +: 32];
+      else
+        sample_low[n] <= sample[n+3];
+    end
+  end
+
+  always_ff @(posedge clk_word1) begin
+    for (int n = 0; n < 6; n++) begin
+      if (entry_stage[3])
+        sample_high[n] <= bank_rdata[32*n +: 32];
+      else
+        sample_high[n] <= sample[(n+9) % 12];
+    end
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : samples
+    assign sample[n] = sample_low[n];
+    assign sample[n+6] = sample_high[n];
+  end
+
+  // ROTATION
+  // y_re = c_re x_re - c_im x_im and y_im = c_im x_re + c_re x_im, with each negation
+  // done as a complement plus one.
+  logic signed [17:0] rotated_re [3];
+  logic signed [17:0] rotated_im [3];
+  logic [107:0]       rotated;
+
+  for (genvar i = 0; i < 3; i++) begin : group_samples
+    logic [17:0] x_re;
+    logic [17:0] x_im;
+    logic        negate_c_re;
+    logic        negate_c_im;
+
+    assign x_re = {{2{sample[4*i][15]}}, sample[4*i][15:0]};
+    assign x_im = {{2{sample[4*i][31]}}, sample[4*i][31:16]};
+    assign negate_c_re = negate_re[4*i];
+    assign negate_c_im = negate_im[4*i];
+
+    always_ff @(posedge clk_rotation) begin
+      rotated_re[i] <= (x_re ^ {18{negate_c_re}}) + (x_im ^ {18{!negate_c_im}}) + 18'(negate_c_re) + 18'(!negate_c_im);
+      rotated_im[i] <= (x_re ^ {18{negate_c_im}}) + (x_im ^ {18{negate_c_re}}) + 18'(negate_c_im) + 18'(negate_c_re);
+    end
+
+    assign rotated[36*i +: 36] = {rotated_im[i], rotated_re[i]};
+  end
+
+  // IDFT
+  logic         taps_valid;
+  logic [431:0] taps;
+
+  pucch_idft12 u_idft (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .start      (entry_stage[4]),
+    .in_data    (rotated),
+    .taps_valid (taps_valid),
+    .taps       (taps)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      assert (taps_valid == entry_stage[15]);
+  end
+
+  // RE-INDEXING
+  // Tap j reads v[j] = t[(-j - n_cs) mod 12] and its neighbors v[j-1] = t[index + 1] and
+  // v[j+1] = t[index - 1], so all three indices count down by one per tap.
+  logic [35:0] tap_word [12];
+  logic [3:0]  index_current;
+  logic [3:0]  index_previous;
+  logic [3:0]  index_next;
+
+  for (genvar m = 0; m < 12; m++) begin : tap_words
+    assign tap_word[m] = taps[36*m +: 36];
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_stage[14]) begin
+      index_current <= modulo12(5'd12 - 5'(middle_ncs));
+      index_previous <= modulo12(5'd13 - 5'(middle_ncs));
+      index_next <= 4'd11 - middle_ncs;
+    end else if (tap_run) begin
+      index_current <= (index_current == 4'd0) ? 4'd11 : index_current - 4'd1;
+      index_previous <= (index_previous == 4'd0) ? 4'd11 : index_previous - 4'd1;
+      index_next <= (index_next == 4'd0) ? 4'd11 : index_next - 4'd1;
+    end
+  end
+
+  // SUPPRESSION OPERANDS
+  // The products use radix-4 Booth digits of the coefficients.
+  logic [23:0] coef_a_word [2][12];
+  logic [23:0] coef_b_word [2][12];
+  logic [23:0] coef_a_selected;
+  logic [23:0] coef_b_selected;
+  logic [12:0] coef_extended [4];     // a_re, a_im, b_re, b_im with a zero below
+  logic [35:0] previous_word;
+  logic [35:0] next_word;
+  logic [18:0] neighbor_part [4];     // v[j-1] re and im, v[j+1] re and im
+  logic [35:0] current;
+  logic [18:0] operand [4];
+  logic [2:0]  coef_digit [4][6];
+
+  for (genvar c = 0; c < 2; c++) begin : coef_cells
+    for (genvar k = 0; k < 12; k++) begin : coef_taps
+      assign coef_a_word[c][k] = cfg_coef_a[(c*12 + k)*24 +: 24];
+      assign coef_b_word[c][k] = cfg_coef_b[(c*12 + k)*24 +: 24];
+    end
+  end
+
+  assign coef_a_selected = coef_a_word[support_cell][tap_index];
+  assign coef_b_selected = coef_b_word[support_cell][tap_index];
+  assign coef_extended[0] = {coef_a_selected[11:0], 1'b0};
+  assign coef_extended[1] = {coef_a_selected[23:12], 1'b0};
+  assign coef_extended[2] = {coef_b_selected[11:0], 1'b0};
+  assign coef_extended[3] = {coef_b_selected[23:12], 1'b0};
+
+  assign previous_word = tap_word[index_previous];
+  assign next_word = tap_word[index_next];
+  assign neighbor_part[0] = {previous_word[17], previous_word[17:0]};
+  assign neighbor_part[1] = {previous_word[35], previous_word[35:18]};
+  assign neighbor_part[2] = {next_word[17], next_word[17:0]};
+  assign neighbor_part[3] = {next_word[35], next_word[35:18]};
+
+  always_ff @(posedge clk_current) current <= tap_word[index_current];
+
+  always_ff @(posedge clk_operand) begin
+    for (int i = 0; i < 4; i++) begin
+      operand[i] <= neighbor_part[i];
+      for (int k = 0; k < 6; k++)
+        coef_digit[i][k] <= booth_digit(coef_extended[i][2*k +: 3]);
+    end
+  end
+
+  // SUPPRESSION PRODUCTS
+  // P_re = v_re 2^11 - a_re p_re + a_im p_im - b_re n_re + b_im n_im + 2^10 and
+  // P_im = v_im 2^11 - a_re p_im - a_im p_re - b_re n_im - b_im n_re + 2^10, each as
+  // 24 Booth rows, the shifted tap and one constant, reduced to four carry-save rows. The
+  // +1 of the last negative digit of each product and the rounding 2^10 are counted into
+  // bits 12 to 10 of the constant row.
+  localparam int          PRODUCT_DIGIT [2][4] = '{'{0, 1, 2, 3}, '{0, 1, 2, 3}};
+  localparam int          PRODUCT_OPERAND [2][4] = '{'{0, 1, 2, 3}, '{1, 0, 3, 2}};
+  localparam logic        PRODUCT_NEGATE [2][4] = '{'{1'b1, 1'b0, 1'b1, 1'b0}, '{1'b1, 1'b1, 1'b1, 1'b1}};
+  localparam logic [35:0] SUPPRESS_OFFSET = 36'd0 - 36'd4 * booth_offset(6) - (36'd1 << 28);
+
+  logic [17:0] current_part [2];
+  row_set_t    suppress_rows [2];
+  row_set_t    suppress_reduced [2];
+  logic [32:0] suppress_carry_save [2][4];
+
+  assign current_part[0] = current[17:0];
+  assign current_part[1] = current[35:18];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [3:0] last_negative;
+      logic [2:0] carry_count;
+      suppress_rows[c] = '{default: '0};
+      suppress_rows[c][1] = 36'({~current_part[c][17], current_part[c][16:0]}) << 11;
+      for (int t = 0; t < 4; t++) begin
+        logic negative;
+        negative = 1'b0;
+        for (int k = 0; k < 6; k++) begin
+          logic [2:0]  digit;
+          logic [19:0] pattern;
+          digit = coef_digit[PRODUCT_DIGIT[c][t]][k];
+          digit[2] = digit[2] ^ PRODUCT_NEGATE[c][t];
+          pattern = booth_pattern(digit, operand[PRODUCT_OPERAND[c][t]]);
+          suppress_rows[c][2 + 6*t + k] = 36'({~pattern[19], pattern[18:0]}) << (2*k);
+          if (k > 0)
+            suppress_rows[c][2 + 6*t + k][2*k-2] = negative;
+          negative = digit[2];
+        end
+        last_negative[t] = negative;
+      end
+      carry_count = 3'd1 + 3'(last_negative[0]) + 3'(last_negative[1]) + 3'(last_negative[2]) + 3'(last_negative[3]);
+      suppress_rows[c][0] = SUPPRESS_OFFSET | (36'(carry_count) << 10);
+      suppress_reduced[c] = compress(suppress_rows[c], 26, 4);
+    end
+  end
+
+  always_ff @(posedge clk_product) begin
+    for (int c = 0; c < 2; c++) begin
+      for (int r = 0; r < 4; r++)
+        suppress_carry_save[c][r] <= suppress_reduced[c][r][32:0];
+    end
+  end
+
+  // PROFILE SQUARES
+  // The profile increment rnd(usat_21(rnd(s, 14)), 8) equals floor((s + 2^13 + 2^21) / 2^22)
+  // for every s up to 2^35, so both roundings and the saturation go into the offset.
+  localparam logic [35:0] PROFILE_OFFSET = 36'd8192 + (36'd1 << 21) - 36'd2 * booth_offset(9);
+
+  row_set_t    profile_reduced;
+  logic [35:0] current_delayed;
+  logic [35:0] profile_carry_save [4];
+
+  assign profile_reduced = compress(square_rows(current_part[0], current_part[1], PROFILE_OFFSET), 19, 4);
+
+  always_ff @(posedge clk_delay) begin
+    current_delayed <= current;
+    for (int r = 0; r < 4; r++)
+      profile_carry_save[r] <= profile_reduced[r];
+  end
+
+  // SUPPRESSION RESULT
+  logic signed [32:0] suppress_total [2];
+  logic [35:0] suppressed;
+  logic [35:0] result;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      row_set_t final_rows;
+      final_rows = '{default: '0};
+      for (int r = 0; r < 4; r++)
+        final_rows[r] = 36'(suppress_carry_save[c][r]);
+      final_rows = compress(final_rows, 4, 2);
+      suppress_total[c] = final_rows[0][32:0] + final_rows[1][32:0];
+    end
+  end
+
+  assign suppressed[17:0] = saturate(22'(suppress_total[0] >>> 11));
+  assign suppressed[35:18] = saturate(22'(suppress_total[1] >>> 11));
+
+  // PROFILE INCREMENTS
+  row_set_t    profile_final;
+  logic [13:0] increment;
+  logic [13:0] increment_shift [12];
+
+  always_comb begin
+    profile_final = '{default: '0};
+    for (int r = 0; r < 4; r++)
+      profile_final[r] = profile_carry_save[r];
+    profile_final = compress(profile_final, 4, 2);
+  end
+
+  assign increment = 14'((profile_final[0] + profile_final[1]) >> 22);
+
+  always_ff @(posedge clk_result) begin
+    result <= stage_suppress[1] ? suppressed : current_delayed;
+    increment_shift[11] <= increment;
+    for (int j = 0; j < 11; j++)
+      increment_shift[j] <= increment_shift[j+1];
+  end
+
+  // ENERGY
+  localparam logic [35:0] ENERGY_OFFSET = 36'd8192 - 36'd2 * booth_offset(9);
+
+  row_set_t    energy_reduced;
+  logic [35:0] energy_carry_save [4];
+  row_set_t    energy_final;
+  logic [21:0] energy_total;
+  logic [20:0] energy;
+
+  assign energy_reduced = compress(square_rows(result[17:0], result[35:18], ENERGY_OFFSET), 19, 4);
+
+  always_ff @(posedge clk_square) begin
+    for (int r = 0; r < 4; r++)
+      energy_carry_save[r] <= energy_reduced[r];
+  end
+
+  always_comb begin
+    energy_final = '{default: '0};
+    for (int r = 0; r < 4; r++)
+      energy_final[r] = energy_carry_save[r];
+    energy_final = compress(energy_final, 4, 2);
+  end
+
+  assign energy_total = 22'((energy_final[0] + energy_final[1]) >> 14);
+
+  always_ff @(posedge clk_energy) energy <= saturate_unsigned(energy_total);
+
+  // ANTENNA SUM
+  // The sum rotates by one tap per cycle, so after twelve taps every A[j] is back in place.
+  logic [20:0] antenna_sum [12];
+  logic [21:0] antenna_total;
+
+  assign antenna_total = 22'(antenna_sum[0]) + 22'(energy);
+
+  always_ff @(posedge clk_sum) begin
+    antenna_sum[11] <= stage_first[4] ? energy : saturate_unsigned(antenna_total);
+    for (int j = 0; j < 11; j++)
+      antenna_sum[j] <= antenna_sum[j+1];
+  end
+
+  // HAND-OFF
+  logic sum_open;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      prof_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_open <= 1'b0;
+    end else begin
+      prof_valid <= stage_valid[1] & stage_end[1];
+      sum_valid <= stage_valid[4] & stage_end[4] & stage_last[4];
+      if (stage_valid[4] & stage_end[4])
+        sum_open <= !stage_last[4];
+    end
+  end
+
+  assign prof_cell = tail_cell;
+  assign prof_antenna = tail_antenna;
+  assign sum_cell = tail_cell;
+  assign sum_rb = tail_rb;
+
+  for (genvar j = 0; j < 12; j++) begin : outputs
+    assign prof_incr[14*j +: 14] = increment_shift[j];
+    assign sum_data[21*j +: 21] = antenna_sum[j];
+  end
+
+  assign busy = (|entry_stage) | tap_run | (|stage_valid) | sum_valid | sum_open;
+
+endmodule

@@ -1,0 +1,23 @@
+// Reset synchronizer with asynchronous assertion and release on the second clock edge.
+module pucch_rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_out
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1_q <= 1'b1;
+      stage2_q <= 1'b1;
+    end else begin
+      stage1_q <= 1'b0;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign rst_out = stage2_q;
+
+endmodule
