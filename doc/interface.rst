@@ -337,7 +337,7 @@ live in the ``clk`` domain and are reset by the core reset.
    * - 0x008
      - ``STATUS``
      - RO
-     - 1:0 ``COMMIT_PENDING`` by cell, 8 ``IDLE``: no bank full or being read, lanes and detection empty (a bank being filled does not count)
+     - 1:0 ``COMMIT_PENDING`` by cell, 8 ``IDLE``: no bank full or being read, lanes and detection empty (a bank being filled and records waiting in the egress queue do not count)
      - 0x100
    * - 0x00C
      - ``ERROR``

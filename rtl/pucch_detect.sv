@@ -65,16 +65,14 @@ module pucch_detect #(
     return count;
   endfunction
 
-  function automatic logic [24:0] majority_25(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  function automatic logic [42:0] majority_43(input logic [42:0] a, input logic [42:0] b, input logic [42:0] c);
-    return (a & b) | (a & c) | (b & c);
-  endfunction
-
-  function automatic logic [33:0] majority_34(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
-    return (a & b) | (a & c) | (b & c);
+  // Levels that bring the rows down to two
+  function automatic int levels_for(input int rows);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > 2) begin
+      levels = levels + 1;
+    end
+    return levels;
   endfunction
 
   // RESET COPY
@@ -408,11 +406,11 @@ module pucch_detect #(
 
   // NOISE AND FLAGS
   localparam int SUM_ROWS = 12;
-  localparam int SUM_LEVELS = 5;
+  localparam int SUM_LEVELS = levels_for(SUM_ROWS);
   localparam int NOISE_ROWS = 18;
-  localparam int NOISE_LEVELS = 6;
+  localparam int NOISE_LEVELS = levels_for(NOISE_ROWS);
   localparam int LIMIT_ROWS = 16;
-  localparam int LIMIT_LEVELS = 6;
+  localparam int LIMIT_LEVELS = levels_for(LIMIT_ROWS);
 
   logic         en_noise_q;
   logic         noise_clk;
@@ -464,7 +462,7 @@ module pucch_detect #(
   end
 
   // The three sums below are reduced to two rows by 3:2 compressors in one stage and added in the
-  // next, because a plain multi-operand add does not fit the period.
+  // next, because a multi-operand add or a multiplier left to synthesis does not fit the period.
   for (genvar k = 0; k <= SUM_LEVELS; k++) begin : sum_tree
     localparam int COUNT = rows_after(SUM_ROWS, k);
     logic [24:0] row [COUNT];
@@ -473,8 +471,14 @@ module pucch_detect #(
     end else begin : compress
       localparam int PREVIOUS = rows_after(SUM_ROWS, k - 1);
       for (genvar g = 0; g < PREVIOUS / 3; g++) begin : group
-        assign row[2*g] = sum_tree[k-1].row[3*g] ^ sum_tree[k-1].row[3*g+1] ^ sum_tree[k-1].row[3*g+2];
-        assign row[2*g+1] = majority_25(sum_tree[k-1].row[3*g], sum_tree[k-1].row[3*g+1], sum_tree[k-1].row[3*g+2]) << 1;
+        logic [24:0] a;
+        logic [24:0] b;
+        logic [24:0] c;
+        assign a = sum_tree[k-1].row[3*g];
+        assign b = sum_tree[k-1].row[3*g+1];
+        assign c = sum_tree[k-1].row[3*g+2];
+        assign row[2*g] = a ^ b ^ c;
+        assign row[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
       end
       for (genvar r = 3 * (PREVIOUS / 3); r < PREVIOUS; r++) begin : pass
         assign row[r - PREVIOUS / 3] = sum_tree[k-1].row[r];
@@ -490,8 +494,14 @@ module pucch_detect #(
     end else begin : compress
       localparam int PREVIOUS = rows_after(NOISE_ROWS, k - 1);
       for (genvar g = 0; g < PREVIOUS / 3; g++) begin : group
-        assign row[2*g] = noise_tree[k-1].row[3*g] ^ noise_tree[k-1].row[3*g+1] ^ noise_tree[k-1].row[3*g+2];
-        assign row[2*g+1] = majority_43(noise_tree[k-1].row[3*g], noise_tree[k-1].row[3*g+1], noise_tree[k-1].row[3*g+2]) << 1;
+        logic [42:0] a;
+        logic [42:0] b;
+        logic [42:0] c;
+        assign a = noise_tree[k-1].row[3*g];
+        assign b = noise_tree[k-1].row[3*g+1];
+        assign c = noise_tree[k-1].row[3*g+2];
+        assign row[2*g] = a ^ b ^ c;
+        assign row[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
       end
       for (genvar r = 3 * (PREVIOUS / 3); r < PREVIOUS; r++) begin : pass
         assign row[r - PREVIOUS / 3] = noise_tree[k-1].row[r];
@@ -507,8 +517,14 @@ module pucch_detect #(
     end else begin : compress
       localparam int PREVIOUS = rows_after(LIMIT_ROWS, k - 1);
       for (genvar g = 0; g < PREVIOUS / 3; g++) begin : group
-        assign row[2*g] = limit_tree[k-1].row[3*g] ^ limit_tree[k-1].row[3*g+1] ^ limit_tree[k-1].row[3*g+2];
-        assign row[2*g+1] = majority_34(limit_tree[k-1].row[3*g], limit_tree[k-1].row[3*g+1], limit_tree[k-1].row[3*g+2]) << 1;
+        logic [33:0] a;
+        logic [33:0] b;
+        logic [33:0] c;
+        assign a = limit_tree[k-1].row[3*g];
+        assign b = limit_tree[k-1].row[3*g+1];
+        assign c = limit_tree[k-1].row[3*g+2];
+        assign row[2*g] = a ^ b ^ c;
+        assign row[2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
       end
       for (genvar r = 3 * (PREVIOUS / 3); r < PREVIOUS; r++) begin : pass
         assign row[r - PREVIOUS / 3] = limit_tree[k-1].row[r];

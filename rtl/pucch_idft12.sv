@@ -168,10 +168,11 @@ module pucch_idft12 (
   // complemented terms.
   localparam logic [35:0] ROOT_OFFSET = root_offset();
 
-  logic signed [18:0] sum_re;   // a + b + c
+  // The rounding constants of the next stage are added here already.
+  logic signed [18:0] sum_re;   // a + b + c + 1
   logic signed [18:0] sum_im;
-  logic signed [19:0] side_re;  // 2a - b - c
-  logic signed [19:0] side_im;
+  logic signed [20:0] side_re;  // 2a - b - c + 2
+  logic signed [20:0] side_im;
   row_set_t           root_rows [2];
   row_set_t           root_reduced [2];
   logic [32:0]        root_carry_save [2][2];
@@ -198,10 +199,10 @@ module pucch_idft12 (
   end
 
   always_ff @(posedge clk_three_sum) begin
-    sum_re <= 19'(in_re[0]) + 19'(in_re[1]) + 19'(in_re[2]);
-    sum_im <= 19'(in_im[0]) + 19'(in_im[1]) + 19'(in_im[2]);
-    side_re <= (20'(in_re[0]) <<< 1) - 20'(in_re[1]) - 20'(in_re[2]);
-    side_im <= (20'(in_im[0]) <<< 1) - 20'(in_im[1]) - 20'(in_im[2]);
+    sum_re <= 19'(in_re[0]) + 19'(in_re[1]) + 19'(in_re[2]) + 19'sd1;
+    sum_im <= 19'(in_im[0]) + 19'(in_im[1]) + 19'(in_im[2]) + 19'sd1;
+    side_re <= (21'(in_re[0]) <<< 1) - 21'(in_re[1]) - 21'(in_re[2]) + 21'sd2;
+    side_im <= (21'(in_im[0]) <<< 1) - 21'(in_im[1]) - 21'(in_im[2]) + 21'sd2;
     for (int c = 0; c < 2; c++) begin
       root_carry_save[c][0] <= root_reduced[c][0][32:0];
       root_carry_save[c][1] <= root_reduced[c][1][32:0];
@@ -212,8 +213,8 @@ module pucch_idft12 (
   logic [32:0]        scaled [2];
   logic signed [18:0] sum_re_q;
   logic signed [18:0] sum_im_q;
-  logic signed [19:0] side_re_q;
-  logic signed [19:0] side_im_q;
+  logic signed [20:0] side_re_q;
+  logic signed [20:0] side_im_q;
   logic signed [18:0] root_re;  // rnd(14189 d, 13), which is sqrt(3) d
   logic signed [18:0] root_im;
 
@@ -230,22 +231,19 @@ module pucch_idft12 (
   end
 
   // 3-POINT OUTPUTS
-  logic signed [21:0] twice_x0_re;
-  logic signed [21:0] twice_x0_im;
   logic signed [21:0] twice_x1_re;
   logic signed [21:0] twice_x1_im;
   logic signed [21:0] twice_x2_re;
   logic signed [21:0] twice_x2_im;
   logic [35:0]        three_out [3];
 
-  assign twice_x0_re = (22'(sum_re_q) <<< 1) + 22'sd2;
-  assign twice_x0_im = (22'(sum_im_q) <<< 1) + 22'sd2;
-  assign twice_x1_re = 22'(side_re_q) - 22'(root_im) + 22'sd2;
-  assign twice_x1_im = 22'(side_im_q) + 22'(root_re) + 22'sd2;
-  assign twice_x2_re = 22'(side_re_q) + 22'(root_im) + 22'sd2;
-  assign twice_x2_im = 22'(side_im_q) - 22'(root_re) + 22'sd2;
+  assign twice_x1_re = 22'(side_re_q) - 22'(root_im);
+  assign twice_x1_im = 22'(side_im_q) + 22'(root_re);
+  assign twice_x2_re = 22'(side_re_q) + 22'(root_im);
+  assign twice_x2_im = 22'(side_im_q) - 22'(root_re);
 
-  assign three_out[0] = {saturate(twice_x0_im >>> 2), saturate(twice_x0_re >>> 2)};
+  // 2X0 + 2 = 2 (a + b + c + 1), so its rounding is a shift by one.
+  assign three_out[0] = {saturate(22'(sum_im_q >>> 1)), saturate(22'(sum_re_q >>> 1))};
   assign three_out[1] = {saturate(twice_x1_im >>> 2), saturate(twice_x1_re >>> 2)};
   assign three_out[2] = {saturate(twice_x2_im >>> 2), saturate(twice_x2_re >>> 2)};
 
@@ -270,20 +268,21 @@ module pucch_idft12 (
   end
 
   // 4-POINT SUMS
-  logic signed [18:0] even_sum_re;   // a + c
-  logic signed [18:0] even_sum_im;
-  logic signed [18:0] even_diff_re;  // a - c
-  logic signed [18:0] even_diff_im;
+  // The even terms carry the rounding constant of the outputs.
+  logic signed [19:0] even_sum_re;   // a + c + 2
+  logic signed [19:0] even_sum_im;
+  logic signed [19:0] even_diff_re;  // a - c + 2
+  logic signed [19:0] even_diff_im;
   logic signed [18:0] odd_sum_re;    // b + d
   logic signed [18:0] odd_sum_im;
   logic signed [18:0] odd_diff_re;   // b - d
   logic signed [18:0] odd_diff_im;
 
   always_ff @(posedge clk_four_sum) begin
-    even_sum_re <= 19'(column_re[0]) + 19'(column_re[2]);
-    even_sum_im <= 19'(column_im[0]) + 19'(column_im[2]);
-    even_diff_re <= 19'(column_re[0]) - 19'(column_re[2]);
-    even_diff_im <= 19'(column_im[0]) - 19'(column_im[2]);
+    even_sum_re <= 20'(column_re[0]) + 20'(column_re[2]) + 20'sd2;
+    even_sum_im <= 20'(column_im[0]) + 20'(column_im[2]) + 20'sd2;
+    even_diff_re <= 20'(column_re[0]) - 20'(column_re[2]) + 20'sd2;
+    even_diff_im <= 20'(column_im[0]) - 20'(column_im[2]) + 20'sd2;
     odd_sum_re <= 19'(column_re[1]) + 19'(column_re[3]);
     odd_sum_im <= 19'(column_im[1]) + 19'(column_im[3]);
     odd_diff_re <= 19'(column_re[1]) - 19'(column_re[3]);
@@ -295,22 +294,23 @@ module pucch_idft12 (
   logic signed [21:0] x_im [4];
   logic [35:0]        four_out [4];
 
-  assign x_re[0] = 22'(even_sum_re) + 22'(odd_sum_re) + 22'sd2;
-  assign x_im[0] = 22'(even_sum_im) + 22'(odd_sum_im) + 22'sd2;
-  assign x_re[1] = 22'(even_diff_re) - 22'(odd_diff_im) + 22'sd2;
-  assign x_im[1] = 22'(even_diff_im) + 22'(odd_diff_re) + 22'sd2;
-  assign x_re[2] = 22'(even_sum_re) - 22'(odd_sum_re) + 22'sd2;
-  assign x_im[2] = 22'(even_sum_im) - 22'(odd_sum_im) + 22'sd2;
-  assign x_re[3] = 22'(even_diff_re) + 22'(odd_diff_im) + 22'sd2;
-  assign x_im[3] = 22'(even_diff_im) - 22'(odd_diff_re) + 22'sd2;
+  assign x_re[0] = 22'(even_sum_re) + 22'(odd_sum_re);
+  assign x_im[0] = 22'(even_sum_im) + 22'(odd_sum_im);
+  assign x_re[1] = 22'(even_diff_re) - 22'(odd_diff_im);
+  assign x_im[1] = 22'(even_diff_im) + 22'(odd_diff_re);
+  assign x_re[2] = 22'(even_sum_re) - 22'(odd_sum_re);
+  assign x_im[2] = 22'(even_sum_im) - 22'(odd_sum_im);
+  assign x_re[3] = 22'(even_diff_re) + 22'(odd_diff_im);
+  assign x_im[3] = 22'(even_diff_im) - 22'(odd_diff_re);
 
   for (genvar k = 0; k < 4; k++) begin : four_outputs
     assign four_out[k] = {saturate(x_im[k] >>> 2), saturate(x_re[k] >>> 2)};
   end
 
   // TAP BUFFERS
-  // Columns 0 and 1 wait in the row buffers. Column 2 goes straight into the output
-  // buffer, which then holds all twelve taps while the next entry runs.
+  // Tap m = (4 k1 + 9 k2) mod 12 is output m mod 4 of column m mod 3. Columns 0 and 1 wait
+  // in the row buffers, column 2 goes straight into the output buffer, which then holds
+  // all twelve taps while the next entry runs.
   logic [35:0] tap_row0 [4];
   logic [35:0] tap_row1 [4];
   logic [35:0] tap_word [12];

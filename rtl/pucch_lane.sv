@@ -38,13 +38,6 @@ module pucch_lane #(
       return value[17:0];
   endfunction
 
-  function automatic logic [20:0] saturate_unsigned(input logic [21:0] value);
-    if (value[21])
-      return 21'h1fffff;
-    else
-      return value[20:0];
-  endfunction
-
   function automatic logic [3:0] modulo12(input logic [4:0] value);
     if (value >= 5'd12)
       return 4'(value - 5'd12);
@@ -94,6 +87,16 @@ module pucch_lane #(
     endcase
   endfunction
 
+  // Nine digits of an 18-bit value, three bits each
+  function automatic logic [26:0] booth_digits18(input logic [17:0] value);
+    logic [18:0] extended;
+    logic [26:0] digits;
+    extended = {value, 1'b0};
+    for (int k = 0; k < 9; k++)
+      digits[3*k +: 3] = booth_digit(extended[2*k +: 3]);
+    return digits;
+  endfunction
+
   // A negative digit gives the complement of the row, and its +1 is added separately.
   function automatic logic [19:0] booth_pattern(input logic [2:0] digit, input logic [18:0] value);
     logic [19:0] magnitude;
@@ -110,24 +113,22 @@ module pucch_lane #(
     return total;
   endfunction
 
-  // Rows of re^2 + im^2 + offset. The +1 of a negative digit goes into a free bit below
-  // the next row.
-  function automatic row_set_t square_rows(input logic [17:0] re, input logic [17:0] im, input logic [35:0] offset);
+  // Rows of re^2 + im^2 + offset from the Booth digits of re and im. The +1 of a negative
+  // digit goes into a free bit below the next row.
+  function automatic row_set_t square_rows(input logic [35:0] value, input logic [53:0] digits, input logic [35:0] offset);
     row_set_t    rows;
-    logic [17:0] value;
-    logic [18:0] extended;
+    logic [17:0] part_value;
     logic [2:0]  digit;
     logic [19:0] pattern;
     logic        negative;
     logic [1:0]  last_negative;
     rows = '{default: '0};
     for (int part = 0; part < 2; part++) begin
-      value = (part == 0) ? re : im;
-      extended = {value, 1'b0};
+      part_value = value[18*part +: 18];
       negative = 1'b0;
       for (int k = 0; k < 9; k++) begin
-        digit = booth_digit(extended[2*k +: 3]);
-        pattern = booth_pattern(digit, {value[17], value});
+        digit = digits[27*part + 3*k +: 3];
+        pattern = booth_pattern(digit, {part_value[17], part_value});
         rows[1 + 9*part + k] = 36'({~pattern[19], pattern[18:0]}) << (2*k);
         if (k > 0)
           rows[1 + 9*part + k][2*k-2] = negative;
@@ -153,8 +154,8 @@ module pucch_lane #(
   end
 
   // ENTRY FIELDS
-  // The issue fields are shared by all lanes and last one cycle, so this register takes
-  // them on the ungated clock.
+  // The issue fields are shared by all lanes and last one cycle. No enable can be registered
+  // a cycle ahead of them, so this register stays on the ungated clock.
   logic       front_cell;
   logic [4:0] front_rb;
   logic [5:0] front_antenna;
@@ -178,6 +179,7 @@ module pucch_lane #(
   end
 
   // TAP CONTROL
+  // Taps j = 0 to 11 enter the operand stage in cycles 15 to 26 after the issue.
   logic       tap_run;
   logic       tap_suppress;
   logic [3:0] tap_index;
@@ -203,12 +205,12 @@ module pucch_lane #(
     end
   end
 
-  // Flags of the tap held in each register stage, 0 for the operand stage.
-  logic [4:0] stage_valid;
-  logic [1:0] stage_suppress;
-  logic [4:0] stage_end;
-  logic [4:0] stage_first;
-  logic [4:0] stage_last;
+  // Flags of the tap held in register stage k, 0 being the operand stage
+  logic [6:0] stage_valid;
+  logic [2:0] stage_suppress;
+  logic [6:0] stage_end;
+  logic [6:0] stage_first;
+  logic [6:0] stage_last;
   logic       support_first;
   logic       support_last;
 
@@ -217,19 +219,19 @@ module pucch_lane #(
       stage_valid <= '0;
       stage_suppress <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], tap_run};
-      stage_suppress <= {stage_suppress[0], tap_suppress};
+      stage_valid <= {stage_valid[5:0], tap_run};
+      stage_suppress <= {stage_suppress[1:0], tap_suppress};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_end <= {stage_end[3:0], tap_index == 4'd11};
-    stage_first <= {stage_first[3:0], support_first};
-    stage_last <= {stage_last[3:0], support_last};
+    stage_end <= {stage_end[5:0], tap_index == 4'd11};
+    stage_first <= {stage_first[5:0], support_first};
+    stage_last <= {stage_last[5:0], support_last};
   end
 
   // CLOCK GATES
-  // Each enable flop holds the value that the stage's valid flag takes one cycle later.
+  // Each enable flop holds the value that its stage's valid flag takes one cycle later.
   logic enable_info_q;
   logic enable_word0_q;
   logic enable_word1_q;
@@ -238,8 +240,11 @@ module pucch_lane #(
   logic enable_operand_q;
   logic enable_delay_q;
   logic enable_product_q;
+  logic enable_pass_q;
+  logic enable_total_q;
   logic enable_result_q;
   logic enable_square_q;
+  logic enable_split_q;
   logic enable_energy_q;
   logic enable_sum_q;
   logic clk_info;
@@ -250,8 +255,11 @@ module pucch_lane #(
   logic clk_operand;
   logic clk_delay;
   logic clk_product;
+  logic clk_pass;
+  logic clk_total;
   logic clk_result;
   logic clk_square;
+  logic clk_split;
   logic clk_energy;
   logic clk_sum;
 
@@ -265,8 +273,11 @@ module pucch_lane #(
       enable_operand_q <= 1'b0;
       enable_delay_q <= 1'b0;
       enable_product_q <= 1'b0;
+      enable_pass_q <= 1'b0;
+      enable_total_q <= 1'b0;
       enable_result_q <= 1'b0;
       enable_square_q <= 1'b0;
+      enable_split_q <= 1'b0;
       enable_energy_q <= 1'b0;
       enable_sum_q <= 1'b0;
     end else begin
@@ -278,10 +289,13 @@ module pucch_lane #(
       enable_operand_q <= tap_suppress_next;
       enable_delay_q <= tap_run;
       enable_product_q <= tap_suppress;
-      enable_result_q <= stage_valid[0];
-      enable_square_q <= stage_valid[1];
-      enable_energy_q <= stage_valid[2];
-      enable_sum_q <= stage_valid[3];
+      enable_pass_q <= stage_valid[0];
+      enable_total_q <= stage_suppress[0];
+      enable_result_q <= stage_valid[1];
+      enable_square_q <= stage_valid[2];
+      enable_split_q <= stage_valid[3];
+      enable_energy_q <= stage_valid[4];
+      enable_sum_q <= stage_valid[5];
     end
   end
 
@@ -341,6 +355,20 @@ module pucch_lane #(
     .gated_clk   (clk_product)
   );
 
+  pucch_icg u_gate_pass (
+    .clk         (clk),
+    .enable      (enable_pass_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pass)
+  );
+
+  pucch_icg u_gate_total (
+    .clk         (clk),
+    .enable      (enable_total_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_total)
+  );
+
   pucch_icg u_gate_result (
     .clk         (clk),
     .enable      (enable_result_q),
@@ -353,6 +381,13 @@ module pucch_lane #(
     .enable      (enable_square_q),
     .test_enable (scan_en),
     .gated_clk   (clk_square)
+  );
+
+  pucch_icg u_gate_split (
+    .clk         (clk),
+    .enable      (enable_split_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_split)
   );
 
   pucch_icg u_gate_energy (
@@ -411,7 +446,7 @@ module pucch_lane #(
 
   // ENTRY INFORMATION
   // The conjugate of exp(j phi pi/4), scaled by sqrt(2), is c_re + j c_im. Each sample
-  // keeps the signs of c_re and c_im.
+  // keeps the signs of c_re and c_im, which rotate with the samples.
   logic [11:0] negate_re;
   logic [11:0] negate_im;
   logic        middle_cell;
@@ -530,9 +565,12 @@ module pucch_lane #(
     .taps       (taps)
   );
 
+  // Entries come at least 12 cycles apart, and the IDFT latency is fixed.
   always_ff @(posedge clk) begin
-    if (!rst_q)
+    if (!rst_q) begin
+      assert (!(issue_valid && (|entry_stage[11:1])));
       assert (taps_valid == entry_stage[15]);
+    end
   end
 
   // RE-INDEXING
@@ -559,17 +597,20 @@ module pucch_lane #(
     end
   end
 
-  // SUPPRESSION OPERANDS
-  // The products use radix-4 Booth digits of the coefficients.
+  // OPERANDS
+  // The products take radix-4 Booth digits of the coefficients, and the profile square
+  // takes those of v[j].
   logic [23:0] coef_a_word [2][12];
   logic [23:0] coef_b_word [2][12];
   logic [23:0] coef_a_selected;
   logic [23:0] coef_b_selected;
   logic [12:0] coef_extended [4];     // a_re, a_im, b_re, b_im with a zero below
+  logic [35:0] current_word;
   logic [35:0] previous_word;
   logic [35:0] next_word;
   logic [18:0] neighbor_part [4];     // v[j-1] re and im, v[j+1] re and im
   logic [35:0] current;
+  logic [53:0] current_digits;
   logic [18:0] operand [4];
   logic [2:0]  coef_digit [4][6];
 
@@ -587,6 +628,7 @@ module pucch_lane #(
   assign coef_extended[2] = {coef_b_selected[11:0], 1'b0};
   assign coef_extended[3] = {coef_b_selected[23:12], 1'b0};
 
+  assign current_word = tap_word[index_current];
   assign previous_word = tap_word[index_previous];
   assign next_word = tap_word[index_next];
   assign neighbor_part[0] = {previous_word[17], previous_word[17:0]};
@@ -594,7 +636,10 @@ module pucch_lane #(
   assign neighbor_part[2] = {next_word[17], next_word[17:0]};
   assign neighbor_part[3] = {next_word[35], next_word[35:18]};
 
-  always_ff @(posedge clk_current) current <= tap_word[index_current];
+  always_ff @(posedge clk_current) begin
+    current <= current_word;
+    current_digits <= {booth_digits18(current_word[35:18]), booth_digits18(current_word[17:0])};
+  end
 
   always_ff @(posedge clk_operand) begin
     for (int i = 0; i < 4; i++) begin
@@ -667,7 +712,7 @@ module pucch_lane #(
   logic [35:0] current_delayed;
   logic [35:0] profile_carry_save [4];
 
-  assign profile_reduced = compress(square_rows(current_part[0], current_part[1], PROFILE_OFFSET), 19, 4);
+  assign profile_reduced = compress(square_rows(current, current_digits, PROFILE_OFFSET), 19, 4);
 
   always_ff @(posedge clk_delay) begin
     current_delayed <= current;
@@ -675,29 +720,15 @@ module pucch_lane #(
       profile_carry_save[r] <= profile_reduced[r];
   end
 
-  // SUPPRESSION RESULT
-  logic signed [32:0] suppress_total [2];
-  logic [35:0] suppressed;
-  logic [35:0] result;
-
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      row_set_t final_rows;
-      final_rows = '{default: '0};
-      for (int r = 0; r < 4; r++)
-        final_rows[r] = 36'(suppress_carry_save[c][r]);
-      final_rows = compress(final_rows, 4, 2);
-      suppress_total[c] = final_rows[0][32:0] + final_rows[1][32:0];
-    end
-  end
-
-  assign suppressed[17:0] = saturate(22'(suppress_total[0] >>> 11));
-  assign suppressed[35:18] = saturate(22'(suppress_total[1] >>> 11));
-
   // PROFILE INCREMENTS
+  // The final add is split at bit 18 over two stages, here and in the result stage below.
   row_set_t    profile_final;
+  logic        profile_low_carry;
+  logic [17:0] profile_high [2];
+  logic        profile_carry;
   logic [13:0] increment;
   logic [13:0] increment_shift [12];
+  logic [35:0] current_passed;
 
   always_comb begin
     profile_final = '{default: '0};
@@ -706,10 +737,64 @@ module pucch_lane #(
     profile_final = compress(profile_final, 4, 2);
   end
 
-  assign increment = 14'((profile_final[0] + profile_final[1]) >> 22);
+  assign profile_low_carry = 1'((19'(profile_final[0][17:0]) + 19'(profile_final[1][17:0])) >> 18);
+
+  always_ff @(posedge clk_pass) begin
+    current_passed <= current_delayed;
+    profile_high[0] <= profile_final[0][35:18];
+    profile_high[1] <= profile_final[1][35:18];
+    profile_carry <= profile_low_carry;
+  end
+
+  assign increment = 14'((profile_high[0] + profile_high[1] + 18'(profile_carry)) >> 4);
+
+  // SUPPRESSION SUM
+  // The final add is split at bit 17. Bits 16 to 11 of the low half and its carry go on
+  // with the two high halves.
+  logic [17:0] suppress_low [2];
+  logic [15:0] suppress_high [2][2];
+  logic [15:0] suppress_high_q [2][2];
+  logic [5:0]  suppress_fraction [2];
+  logic        suppress_carry [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      row_set_t final_rows;
+      final_rows = '{default: '0};
+      for (int r = 0; r < 4; r++)
+        final_rows[r] = 36'(suppress_carry_save[c][r]);
+      final_rows = compress(final_rows, 4, 2);
+      suppress_low[c] = 18'(final_rows[0][16:0]) + 18'(final_rows[1][16:0]);
+      suppress_high[c][0] = final_rows[0][32:17];
+      suppress_high[c][1] = final_rows[1][32:17];
+    end
+  end
+
+  always_ff @(posedge clk_total) begin
+    for (int c = 0; c < 2; c++) begin
+      suppress_high_q[c] <= suppress_high[c];
+      suppress_fraction[c] <= suppress_low[c][16:11];
+      suppress_carry[c] <= suppress_low[c][17];
+    end
+  end
+
+  // SUPPRESSION RESULT
+  logic signed [21:0] suppress_scaled [2];  // rnd(P, 11) before saturation
+  logic [35:0]        suppressed;
+  logic [35:0]        result;
+
+  for (genvar c = 0; c < 2; c++) begin : scaled_parts
+    logic [15:0] upper;
+
+    assign upper = suppress_high_q[c][0] + suppress_high_q[c][1] + 16'(suppress_carry[c]);
+    assign suppress_scaled[c] = {upper, suppress_fraction[c]};
+  end
+
+  assign suppressed[17:0] = saturate(suppress_scaled[0]);
+  assign suppressed[35:18] = saturate(suppress_scaled[1]);
 
   always_ff @(posedge clk_result) begin
-    result <= stage_suppress[1] ? suppressed : current_delayed;
+    result <= stage_suppress[2] ? suppressed : current_passed;
     increment_shift[11] <= increment;
     for (int j = 0; j < 11; j++)
       increment_shift[j] <= increment_shift[j+1];
@@ -718,13 +803,18 @@ module pucch_lane #(
   // ENERGY
   localparam logic [35:0] ENERGY_OFFSET = 36'd8192 - 36'd2 * booth_offset(9);
 
+  logic [53:0] result_digits;
   row_set_t    energy_reduced;
   logic [35:0] energy_carry_save [4];
   row_set_t    energy_final;
-  logic [21:0] energy_total;
-  logic [20:0] energy;
+  logic [4:0]  energy_low;      // bits 18 to 14 of the low half
+  logic [17:0] energy_high [2];
+  logic [3:0]  energy_fraction;
+  logic        energy_carry;
+  logic [21:0] energy;          // rnd(w_re^2 + w_im^2, 14) before saturation
 
-  assign energy_reduced = compress(square_rows(result[17:0], result[35:18], ENERGY_OFFSET), 19, 4);
+  assign result_digits = {booth_digits18(result[35:18]), booth_digits18(result[17:0])};
+  assign energy_reduced = compress(square_rows(result, result_digits, ENERGY_OFFSET), 19, 4);
 
   always_ff @(posedge clk_square) begin
     for (int r = 0; r < 4; r++)
@@ -738,19 +828,31 @@ module pucch_lane #(
     energy_final = compress(energy_final, 4, 2);
   end
 
-  assign energy_total = 22'((energy_final[0] + energy_final[1]) >> 14);
+  // The final add is split at bit 18 over two stages.
+  assign energy_low = 5'((19'(energy_final[0][17:0]) + 19'(energy_final[1][17:0])) >> 14);
 
-  always_ff @(posedge clk_energy) energy <= saturate_unsigned(energy_total);
+  always_ff @(posedge clk_split) begin
+    energy_high[0] <= energy_final[0][35:18];
+    energy_high[1] <= energy_final[1][35:18];
+    energy_fraction <= energy_low[3:0];
+    energy_carry <= energy_low[4];
+  end
+
+  always_ff @(posedge clk_energy) energy <= {energy_high[0] + energy_high[1] + 18'(energy_carry), energy_fraction};
 
   // ANTENNA SUM
   // The sum rotates by one tap per cycle, so after twelve taps every A[j] is back in place.
+  // An energy of 2^21 or more saturates the sum whatever was there, which stands in for the
+  // saturation of E itself.
   logic [20:0] antenna_sum [12];
+  logic [20:0] antenna_base;
   logic [21:0] antenna_total;
 
-  assign antenna_total = 22'(antenna_sum[0]) + 22'(energy);
+  assign antenna_base = stage_first[6] ? 21'd0 : antenna_sum[0];
+  assign antenna_total = 22'(antenna_base) + 22'(energy[20:0]);
 
   always_ff @(posedge clk_sum) begin
-    antenna_sum[11] <= stage_first[4] ? energy : saturate_unsigned(antenna_total);
+    antenna_sum[11] <= antenna_total[20:0] | {21{antenna_total[21] | energy[21]}};
     for (int j = 0; j < 11; j++)
       antenna_sum[j] <= antenna_sum[j+1];
   end
@@ -764,10 +866,10 @@ module pucch_lane #(
       sum_valid <= 1'b0;
       sum_open <= 1'b0;
     end else begin
-      prof_valid <= stage_valid[1] & stage_end[1];
-      sum_valid <= stage_valid[4] & stage_end[4] & stage_last[4];
-      if (stage_valid[4] & stage_end[4])
-        sum_open <= !stage_last[4];
+      prof_valid <= stage_valid[2] & stage_end[2];
+      sum_valid <= stage_valid[6] & stage_end[6] & stage_last[6];
+      if (stage_valid[6] & stage_end[6])
+        sum_open <= !stage_last[6];
     end
   end
 

@@ -27,7 +27,7 @@ module pucch_profile #(
 
   // LANE SELECT
   logic [1:0]   clear_q;
-  logic [1:0][63:0] cleared;        // words marked cleared, by memory
+  logic [127:0] cleared;            // words marked cleared, cell-major
   logic         lane_valid;
   logic         lane_cell;
   logic [5:0]   lane_antenna;
@@ -118,7 +118,7 @@ module pucch_profile #(
       end
     end
 
-    assign cleared[m] = bits_q;
+    assign cleared[64*m +: 64] = bits_q;
   end
 
   // MEMORY ACCESS
@@ -129,6 +129,7 @@ module pucch_profile #(
   logic [1:0]   write_req;
   logic [1:0]   snap_take;
   logic [1:0]   mem_ce;
+  logic [1:0]   mem_we;
   logic [5:0]   mem_addr [2];
   logic [255:0] mem_rdata [2];
   logic [251:0] sum_q;
@@ -138,8 +139,9 @@ module pucch_profile #(
     assign write_req[m] = write_valid_q & (write_cell_q == m[0]);
     assign snap_take[m] = snap_pending_q & (snap_cell_q == m[0]) & ~read_req[m] & ~write_req[m];
     assign mem_ce[m] = read_req[m] | write_req[m] | snap_take[m];
+    assign mem_we[m] = write_req[m] & ~read_req[m];
 
-    // The lane read comes last in the select because its request arrives late in the cycle.
+    // The lane read request arrives late in the cycle, so it drives the last stage of the select.
     always_comb begin
       if (read_req[m]) begin
         mem_addr[m] = lane_antenna;
@@ -160,7 +162,7 @@ module pucch_profile #(
   pucch_sram_64x256 u_mem0 (
     .clk   (clk),
     .ce    (mem_ce[0]),
-    .we    (write_req[0]),
+    .we    (mem_we[0]),
     .addr  (mem_addr[0]),
     .wdata ({4'b0, sum_q}),
     .rdata (mem_rdata[0])
@@ -169,7 +171,7 @@ module pucch_profile #(
   pucch_sram_64x256 u_mem1 (
     .clk   (clk),
     .ce    (mem_ce[1]),
-    .we    (write_req[1]),
+    .we    (mem_we[1]),
     .addr  (mem_addr[1]),
     .wdata ({4'b0, sum_q}),
     .rdata (mem_rdata[1])
@@ -196,7 +198,7 @@ module pucch_profile #(
   // across a clear lands in the new window.
   always_ff @(posedge read_clk) begin
     read_q <= capture_cell_q ? mem_rdata[1][251:0] : mem_rdata[0][251:0];
-    base_zero_q <= cleared[capture_cell_q][capture_antenna_q] | clear_q[capture_cell_q] | clear[capture_cell_q];
+    base_zero_q <= cleared[{capture_cell_q, capture_antenna_q}] | clear_q[capture_cell_q] | clear[capture_cell_q];
   end
 
   // PROFILE ADD
@@ -207,11 +209,18 @@ module pucch_profile #(
   logic [251:0] tap_sum;
   logic [1:0]   sat_q;
 
+  // The zero base is selected after the add, which keeps its wide fanout off the adder path.
   always_comb begin
     for (int t = 0; t < 12; t++) begin
-      tap_total[t] = (base_zero_q ? 22'd0 : {1'b0, read_q[21*t +: 21]}) + {8'b0, capture_incr_q[14*t +: 14]};
-      tap_saturated[t] = tap_total[t][21];
-      tap_sum[21*t +: 21] = tap_total[t][21] ? 21'h1fffff : tap_total[t][20:0];
+      tap_total[t] = {1'b0, read_q[21*t +: 21]} + {8'b0, capture_incr_q[14*t +: 14]};
+      tap_saturated[t] = tap_total[t][21] & ~base_zero_q;
+      if (base_zero_q) begin
+        tap_sum[21*t +: 21] = {7'b0, capture_incr_q[14*t +: 14]};
+      end else if (tap_total[t][21]) begin
+        tap_sum[21*t +: 21] = 21'h1fffff;
+      end else begin
+        tap_sum[21*t +: 21] = tap_total[t][20:0];
+      end
     end
   end
 
@@ -269,7 +278,7 @@ module pucch_profile #(
 
   // The word reads as zero when it is cleared at the end of the read cycle.
   always_ff @(posedge clk) begin
-    snap_zero_q <= cleared[snap_cell_q][snap_antenna_q] | clear_q[snap_cell_q];
+    snap_zero_q <= cleared[{snap_cell_q, snap_antenna_q}] | clear_q[snap_cell_q];
   end
 
   always_ff @(posedge clk) begin
