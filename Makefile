@@ -1,10 +1,11 @@
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes early
+.PHONY: all test ci model-test cases check-cases lanes early picture
 
 all: place
 
@@ -33,3 +34,9 @@ early: $(FLOW_DIR)/stitch.odb
 
 # LANDING CHECKS
 ci: test flow-ci early
+
+# LAYOUT PICTURE
+# doc/layout.png is generated from the placed database and committed with its generator.
+picture: $(FLOW_DIR)/detail_place.odb
+	PICTURE_DB=$(FLOW_DIR)/detail_place.odb PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt doc/layout.png

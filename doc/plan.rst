@@ -280,6 +280,16 @@ The egress queue holds two records. The scheduler reserves a slot at the start o
 RB and the slot is released when the record leaves. Two slots cover the RB in detection
 and the next RB's start, so full throughput needs no more with ``eg_ready`` high.
 
+Latency
+~~~~~~~
+
+With ``F`` the cycle in which a lane's entry reads its first word, the lane delivers the
+profile increments at ``F+30`` and, for its last entry of an RB, the antenna sum at
+``F+34``. Detection needs 14 cycles from the last antenna sum of an RB to ``eg_valid``
+when the egress queue has room. The testbench measures 46 cycles from the read of an RB's
+last entry to its ``eg_valid`` on every timed RB, at 1, 2 and 3 lanes, which leaves 18
+cycles of the 64-cycle bound.
+
 Number formats
 --------------
 
@@ -470,30 +480,141 @@ the size, and the outline is frozen with the RTL.
 
 ::
 
-   north  APB, clk, rst_n, pclk, presetn, scan
+   north  scan_in, scan_en, scan_mode, presetn, pclk, APB requests, clk, rst_n, APB responses, scan_out
    +----------------------------------------------------------------------+
-   |      [profile 0]          bridge, registers          [profile 1]     |
+   |[profile 0]                bridge, registers                [profile 1]|
    |                                                                      |
    |              lane 0                         lane 1                   |
-   |                                                            [window]  |
-   | [A0|B0] [A1|B1] [A2|B2]     scheduler            detection, queue    |
+   |                                                                      |
+   |[A0|B0][A1|B1][A2|B2]        scheduler            detection  [window] |
    |    ingress registers          descriptor         egress registers    |
    +----------------------------------------------------------------------+
    south  ingress, descriptor, egress (550 pins)
 
-- The bank macros stand in one row of three pairs above a band of standard-cell rows
-  along the south edge. Pair ``i`` holds bits ``64i`` to ``64i+63`` of banks A and B,
-  mirrored so that both pin edges face one shared channel, which holds the write data
-  register, the read multiplexer of that slice and room for about five hold buffers on
-  every macro input.
-- The lanes take the middle band above the bank row, lane 0 west of center and lane 1 east.
-- Detection, the egress queue and the window macro take the south-east, beside the
-  egress pins.
-- The profile macros stand against the north edge above the lanes, near the APB bridge.
-- Between a macro and the core edge, or between two macros, the gap is zero or at least
-  15 um, because shorter row segments get no tap cell.
-- Signals use M1 to M7. M8 and M9 carry only the power grid, whose M9 straps are the
-  block's supply pins.
+Outline
+~~~~~~~
+
+The floorplan script sizes the core from the synthesized netlist. Every plain flop is
+counted as the ``SDFH`` flop that replaces it, and the macros by their LEF outlines. The
+core height is rounded up to whole rows (0.27 um), and the die adds a margin of 1.08 um
+(four rows) on every side. The die is exactly twice as wide as it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, scan flops in
+     - 13,549 um2
+   * - macros (6 x 16.72 x 42.0, 3 x 33.25 x 46.8)
+     - 8,882 um2
+   * - core
+     - 292.14 x 144.99 um
+   * - die
+     - 294.30 x 147.15 um
+   * - utilization at the floorplan
+     - 53.0%
+
+These figures are from the synthesis of run place-1 and move with the RTL until the freeze. The
+macro plan below needs a core at least 118.9 um high.
+
+Macros
+~~~~~~
+
+Between a macro and the core edge, or between two macros, the gap is zero or at least
+15 um, because shorter row segments get no tap cell. A gap below one row height (up and
+down) or one site (across) holds no row and counts as closed. ``place_macro`` keeps the
+macro pins on the M4 tracks (0.048 um), so a macro's y is rounded to that pitch.
+
+- The bank macros stand in one row of three pairs, 15.14 um above the core's south edge.
+  That band is the smallest legal gap, and its 56 rows hold the ingress, descriptor and
+  egress registers and the port buffers (about 1,200 cells, 300 um2 against 4,400 um2 of
+  rows).
+- Pair ``i`` holds bits ``64i`` to ``64i+63`` of banks A and B. Bank A is mirrored (MY)
+  and bank B is not (R0), so both pin edges face a 15 um channel. A pair is
+  16.72 + 15 + 16.72 = 48.44 um wide, and the pairs abut on their pinless edges, so the
+  row spans 145.32 um from the west core edge.
+- Each channel holds the 64-bit write data register, the read multiplexer of its slice
+  and five hold buffers on each of the 74 inputs of both macros (740 ``BUFx2``, 54 um2),
+  about 110 um2 in all. After the 2 um keep-outs it has 11 x 42 um of rows, and a
+  blockage holds global placement to half of that, so the hold buffers find room after
+  the clock tree.
+- The profile macros stand against the north edge in the two corners, profile 0 mirrored
+  at the west and profile 1 unmirrored at the east, with their pins facing inward. Their
+  tops lie less than one track below the core edge.
+- The window macro stands at the east edge on the bank row's line, under profile 1. The
+  gap between them is the core height less 15.14 + 46.8 + 46.8 = 108.7 um, so it reaches
+  15 um at a core height of 123.7 um. A lower core puts the window against profile 1.
+- Profile 0 stands above bank pair 0, and their gap is the core height less
+  15.14 + 42.0 + 46.8 = 103.9 um, which sets the smallest core at 118.9 um.
+
+With the figures above, the window is about 36.3 um below profile 1 and the bank row about 41.1 um
+below profile 0. Rows stop 2 um short of every macro for pin access.
+
+Pins
+~~~~
+
+Signal pins are 0.024 x 0.192 um on M5 at the die edge, on the M5 tracks.
+
+- South, west to east: ``ing_data[0]`` to ``ing_data[191]``, ``ing_valid``,
+  ``ing_ready``, ``desc_data[0]`` to ``desc_data[63]``, ``desc_valid``, ``desc_ready``,
+  ``eg_data[0]`` to ``eg_data[287]``, ``eg_valid``, ``eg_ready``. The 194 ingress pins
+  spread under the bank row (0.74 um apart), so that each pair takes its 64 bits from
+  below. The 356 descriptor and egress pins share the rest of the edge (0.41 um apart).
+- North, west to east: ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``scan_mode``,
+  ``presetn``, ``pclk``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]``
+  to ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``, ``clk``, ``rst_n``,
+  ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``, ``apb_pslverr``,
+  ``scan_out[0]`` to ``scan_out[7]``. The pins are 0.96 um apart and ``clk`` stands at
+  the middle of the edge, between the two profile macros and above the bridge.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch (VDD to VDD)
+     - role
+   * - M1, M2
+     - 0.018 um
+     - rows
+     - rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - lower mesh, also over every macro to its M4 rails
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - lower mesh
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - upper mesh
+   * - M8, M9
+     - 1.6 um
+     - 40 um
+     - top mesh; the M9 straps are the supply pins
+
+Signals use M1 to M7. M8 and M9 carry only the grid. The M9 pitch of 40 um lies inside
+the 50 um that the 3% static drop allows, and VDD and VSS straps alternate 20 um apart.
+The V6 and V8 arrays use cut pitches of 0.34 x 0.08 um and 0.114 um, because the default
+arrays break the via spacing rules. The static drop is judged on the routed layout with
+each SRAM at 1.5 mW.
+
+Taps and scan
+~~~~~~~~~~~~~
+
+``TAPCELL_ASAP7_75t_L`` stands at both ends of every row and every 25 um in a
+checkerboard, inside the 30 um well-tie distance. Scan flops replace the plain ones
+after the taps. The chains are stitched after global placement, each domain's flops
+split west to east into stripes of equal count, one chain a stripe. A chain runs south
+through the west half of its stripe and back north through the east half, so both ends
+lie toward the scan pins. Chain 0 holds the 88 ``pclk`` flops, and chains 1 to 7 hold
+1,898 ``clk`` flops each.
 
 Verification plan
 -----------------

@@ -3,7 +3,9 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 
 # GLOBAL PLACEMENT
 # Cells are spread to 60% of the free area, which leaves room for the repair, tree and hold buffers.
-global_placement -density 0.60 -timing_driven -routability_driven
+# Timing-driven mode took 25 minutes for each of its repair_design rounds at this size, against 2
+# minutes for the whole placement without it, so setup is closed by the repair stage that follows.
+global_placement -density 0.60 -routability_driven
 
 # The detailed placer takes a partial blockage for a full one, so the bank channel blockages end here.
 set block [ord::get_db_block]

@@ -39,7 +39,8 @@ if {[regexp {(WARNING|ERROR) STA-} $sdc_messages]} {
 }
 
 # PARASITICS
-# The stock clock wire estimate is far above M5, where the tree is routed.
+# The platform's clock wire estimate (51 ohm/um) is far above that of M5 (19 ohm/um), where the tree is
+# routed.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 

@@ -3,8 +3,8 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS
-# A scan flop belongs to the clock port that its clock pin traces back to through buffers, inverters and
-# clock gates. The synchronizers kept their plain flops, so no chain can end on a first stage.
+# A flop belongs to the clock port that its clock pin traces back to through buffers, inverters and clock
+# gates. The synchronizers kept their plain flops, so they are on no chain.
 proc clock_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -30,15 +30,36 @@ proc clock_source {net} {
 }
 
 set flops {}
+set domain {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master]} {
     continue
   }
   set clock [clock_source [[$inst findITerm CLK] getNet]]
+  dict set domain [$inst getName] $clock
+  if {![string match SDF* $master]} {
+    continue
+  }
   if {$clock ni {clk pclk}} {
     error "[$inst getName] is clocked from '$clock'"
   }
   dict lappend flops $clock $inst
+}
+
+# A scan output must not hang on a flop that takes its data straight from the other clock, such as the
+# captured bridge words, so such a flop never ends a chain.
+proc crosses {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set source [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+      set name [$source getName]
+      return [expr {[dict exists $domain $name] && [dict get $domain $name] ne [dict get $domain [$inst getName]]}]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
 }
 
 # CHAIN ORDER
@@ -78,7 +99,15 @@ foreach {clock first count} {pclk 0 1 clk 1 7} {
   set index $first
   foreach stripe [split_by_x [dict get $flops $clock] $count] {
     lassign [split_by_x $stripe 2] west east
-    dict set chains $index [concat [snake $west $band south] [snake $east $band north]]
+    set order [concat [snake $west $band south] [snake $east $band north]]
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [crosses [lindex $order $last] $domain]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "chain $index holds only flops that take data from the other clock"
+    }
+    dict set chains $index [concat [lreplace $order $last $last] [lindex $order $last]]
     incr index
   }
 }

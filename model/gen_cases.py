@@ -860,6 +860,20 @@ def run_descriptors():
     sc.load(cell=0, slot=17, symbol=3, first=2, last=4, rb=8, u=7, n_cs=5)
     sc.wait_idle()
     sc.read(ERROR)
+
+    # a rejected load beside an open occasion: one RB closes only its own, two RBs close both
+    sc.load(cell=0, slot=18, symbol=5, first=5, last=6, rb=20, two=1, u=9, n_cs=2, slot_start=1)
+    sc.load(cell=0, slot=18, symbol=5, first=5, last=6, rb=20, u=30, n_cs=2)
+    sc.load(cell=0, slot=18, symbol=6, first=5, last=6, rb=20, two=1, u=10, n_cs=2)
+    sc.load(cell=1, slot=18, symbol=5, first=5, last=6, rb=24, two=1, u=11, n_cs=7, slot_start=1)
+    sc.load(cell=1, slot=18, symbol=5, first=5, last=6, rb=24, two=1, u=11, n_cs=12)
+    sc.load(cell=1, slot=18, symbol=6, first=5, last=6, rb=24, two=1, u=12, n_cs=7)
+    sc.wait_idle()
+    sc.read(ERROR)
+    sc.write(ERROR, 0x3)
+
+    sc.wait_idle()
+    sc.read(ERROR)
     return sc
 
 

@@ -213,7 +213,7 @@ if {[llength $found] == [llength $expected]} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {$x > $left && $x < $right && $y > $bottom && $y < $top && ![[$inst getMaster] isBlock]} {
-        set area [expr {$area + double([$box dx]) * [$box dy]}]
+        set area [expr {$area + double([$box getDX]) * [$box getDY]}]
       }
     }
     set density [expr {100.0 * $area / (double($right - $left) * ($top - $bottom))}]
@@ -333,7 +333,7 @@ foreach name {VDD VSS} {
 
 # SCAN CHAINS
 # Eight chains from scan_in[i] to scan_out[i], chain 0 on pclk and the rest on clk, hold every scan flop
-# once, and none ends on a flop whose data comes from the other clock.
+# once, and none ends on a synchronizer stage or any other flop whose data comes from the other clock.
 proc through_buffers {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -426,9 +426,9 @@ for {set index 0} {$index < 8} {incr index} {
     continue
   }
   set source [[through_buffers [[$last findITerm D] getNet]] getFirstOutput]
-  if {$source ne "NULL" && [string match SDF* [[[$source getInst] getMaster] getName]] &&
+  if {$source ne "NULL" && [regexp {^(SDF|DFF)} [[[$source getInst] getMaster] getName]] &&
       [clock_of [$source getInst]] ne $domain} {
-    miss "chain $index ends on the synchronizer stage [$last getName]"
+    miss "chain $index ends on [$last getName], which takes its data from the other clock"
   }
   puts "chain $index: $domain, $length flops"
   incr chains

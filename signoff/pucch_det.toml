@@ -40,3 +40,22 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# PORTS
+# Every port is driven by, and loads, the neighboring partition's mid-size buffer, as the SDC sets it.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.31]
+output_ns = [0.0, 0.31]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
