@@ -1,5 +1,4 @@
-set stage_input $::env(PICTURE_DB)
-read_db $stage_input
+read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Elaborates pucch_det at 1 and 3 lanes and runs part of the testbench on each.
 set -u
 cd "$(dirname "$0")/.."
 

@@ -32,7 +32,7 @@ full `signoff` run are the next milestone and have not been run.
 | outline | 2:1, long side south, 53% with scan flops in | die 294.30 x 147.15 um, 53.0% at the floorplan, 54% placed | place-1 |
 | SLVT share | at most 28% of cells | 18.3% of placed cells | place-1 |
 | coverage | 90% of lines and branches | passed | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passed, 7 survivors listed below | signoff `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | passed, 6 survivors listed below | signoff `mutants` |
 | hold at SS and FF, uncertainty 8 ps | >= 0 | not run (no clock tree yet) | |
 | scan shift at 100 MHz | chains flush | chains stitched (8), shift simulation not run | |
 | static IR drop | 3% per rail | not run | |
@@ -53,8 +53,8 @@ The place-1 figures come from the flow of the commit that adds this README, on t
 - Placed setup slack is +14.1 ps before the clock tree. The worst paths start at the
   lane's tap index, which selects the 24:1 coefficient multiplexers through a buffer tree
   of about 470 ps; replicating that register is the first fix for the clock-tree stage.
-- Seven mutants survived the last mutants run, within the bars. A new descriptors case
-  kills mutant 28; mutants 8, 19, 25, 91 and 101 change nothing that the ports can show
+- Seven mutants survived the first mutants run (runs/mutants-1.rst), within the bars. A new descriptors case
+  killed mutant 28 (confirmed by the mutants check on commit `275e520`); mutants 8, 19, 25, 91 and 101 change nothing that the ports can show
   (reasons in the run record); mutant 106 (the bridge raising `req` while `ack` is
   still high) only shows with `clk` slower than about 16 ns against the 4 ns `pclk`, and
   has no test yet.
