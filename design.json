@@ -4,6 +4,7 @@
     "rtl/pucch_sync.sv",
     "rtl/pucch_rst_sync.sv",
     "rtl/pucch_icg.sv",
+    "rtl/pucch_keep_reg.sv",
     "rtl/pucch_sram_256x64.sv",
     "rtl/pucch_sram_64x256.sv",
     "rtl/pucch_apb_bridge.sv",

@@ -90,23 +90,48 @@ module pucch_idft12 (
   logic [1:0] clk_tap_row;
   logic       clk_taps;
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      enable_three_sum_q <= 1'b0;
-      enable_three_product_q <= 1'b0;
-      enable_reorder_q <= '0;
-      enable_four_sum_q <= 1'b0;
-      enable_tap_row_q <= '0;
-      enable_taps_q <= 1'b0;
-    end else begin
-      enable_three_sum_q <= start | (|stage[3:1]);
-      enable_three_product_q <= |stage[4:1];
-      enable_reorder_q <= stage[5:2] | {4{stage[6] | stage[7]}};
-      enable_four_sum_q <= |stage[8:6];
-      enable_tap_row_q <= stage[8:7];
-      enable_taps_q <= stage[9];
-    end
-  end
+  // Enable flops stand apart from the stage flags that they copy.
+  pucch_keep_reg u_enable_three_sum (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (start | (|stage[3:1])),
+    .q   (enable_three_sum_q)
+  );
+
+  pucch_keep_reg u_enable_three_product (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (|stage[4:1]),
+    .q   (enable_three_product_q)
+  );
+
+  pucch_keep_reg #(.WIDTH(4)) u_enable_reorder (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage[5:2] | {4{stage[6] | stage[7]}}),
+    .q   (enable_reorder_q)
+  );
+
+  pucch_keep_reg u_enable_four_sum (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (|stage[8:6]),
+    .q   (enable_four_sum_q)
+  );
+
+  pucch_keep_reg #(.WIDTH(2)) u_enable_tap_row (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage[8:7]),
+    .q   (enable_tap_row_q)
+  );
+
+  pucch_keep_reg u_enable_taps (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage[9]),
+    .q   (enable_taps_q)
+  );
 
   pucch_icg u_gate_three_sum (
     .clk         (clk),

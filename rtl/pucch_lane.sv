@@ -187,7 +187,11 @@ module pucch_lane #(
   logic       tap_suppress_next;
   logic       middle_suppress;
 
+  logic [3:0] tap_index_next;
+  logic [3:0] tap_select [4];         // copies of tap_index for coefficient groups a_re, a_im, b_re, b_im
+
   assign tap_run_next = entry_stage[14] | (tap_run & (tap_index != 4'd11));
+  assign tap_index_next = entry_stage[14] ? 4'd0 : (tap_run ? tap_index + 4'd1 : tap_index);
   assign tap_suppress_next = entry_stage[14] ? middle_suppress : (tap_suppress & (tap_index != 4'd11));
 
   always_ff @(posedge clk) begin
@@ -198,11 +202,18 @@ module pucch_lane #(
     end else begin
       tap_run <= tap_run_next;
       tap_suppress <= tap_suppress_next;
-      if (entry_stage[14])
-        tap_index <= '0;
-      else if (tap_run)
-        tap_index <= tap_index + 4'd1;
+      tap_index <= tap_index_next;
     end
+  end
+
+  // The tap index selects all 48 coefficient multiplexers, so each group of 12 takes its own copy.
+  for (genvar g = 0; g < 4; g++) begin : tap_copies
+    pucch_keep_reg #(.WIDTH(4)) u_tap_select (
+      .clk (clk),
+      .rst (rst_q),
+      .d   (tap_index_next),
+      .q   (tap_select[g])
+    );
   end
 
   // Flags of the tap held in register stage k, 0 being the operand stage
@@ -263,41 +274,112 @@ module pucch_lane #(
   logic clk_energy;
   logic clk_sum;
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      enable_info_q <= 1'b0;
-      enable_word0_q <= 1'b0;
-      enable_word1_q <= 1'b0;
-      enable_rotation_q <= 1'b0;
-      enable_current_q <= 1'b0;
-      enable_operand_q <= 1'b0;
-      enable_delay_q <= 1'b0;
-      enable_product_q <= 1'b0;
-      enable_pass_q <= 1'b0;
-      enable_total_q <= 1'b0;
-      enable_result_q <= 1'b0;
-      enable_square_q <= 1'b0;
-      enable_split_q <= 1'b0;
-      enable_energy_q <= 1'b0;
-      enable_sum_q <= 1'b0;
-    end else begin
-      enable_info_q <= issue_valid | (|entry_stage[5:3]) | entry_stage[11] | entry_stage[13] | entry_stage[25];
-      enable_word0_q <= entry_stage[1] | (|entry_stage[5:3]);
-      enable_word1_q <= |entry_stage[5:2];
-      enable_rotation_q <= |entry_stage[6:3];
-      enable_current_q <= tap_run_next;
-      enable_operand_q <= tap_suppress_next;
-      enable_delay_q <= tap_run;
-      enable_product_q <= tap_suppress;
-      enable_pass_q <= stage_valid[0];
-      enable_total_q <= stage_suppress[0];
-      enable_result_q <= stage_valid[1];
-      enable_square_q <= stage_valid[2];
-      enable_split_q <= stage_valid[3];
-      enable_energy_q <= stage_valid[4];
-      enable_sum_q <= stage_valid[5];
-    end
-  end
+  // Each gate's enable flop is a module of its own, so that synthesis cannot merge it with the
+  // valid flag that it copies and load it with the datapath control.
+  pucch_keep_reg u_enable_info (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (issue_valid | (|entry_stage[5:3]) | entry_stage[11] | entry_stage[13] | entry_stage[25]),
+    .q   (enable_info_q)
+  );
+
+  pucch_keep_reg u_enable_word0 (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (entry_stage[1] | (|entry_stage[5:3])),
+    .q   (enable_word0_q)
+  );
+
+  pucch_keep_reg u_enable_word1 (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (|entry_stage[5:2]),
+    .q   (enable_word1_q)
+  );
+
+  pucch_keep_reg u_enable_rotation (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (|entry_stage[6:3]),
+    .q   (enable_rotation_q)
+  );
+
+  pucch_keep_reg u_enable_current (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (tap_run_next),
+    .q   (enable_current_q)
+  );
+
+  pucch_keep_reg u_enable_operand (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (tap_suppress_next),
+    .q   (enable_operand_q)
+  );
+
+  pucch_keep_reg u_enable_delay (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (tap_run),
+    .q   (enable_delay_q)
+  );
+
+  pucch_keep_reg u_enable_product (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (tap_suppress),
+    .q   (enable_product_q)
+  );
+
+  pucch_keep_reg u_enable_pass (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[0]),
+    .q   (enable_pass_q)
+  );
+
+  pucch_keep_reg u_enable_total (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_suppress[0]),
+    .q   (enable_total_q)
+  );
+
+  pucch_keep_reg u_enable_result (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[1]),
+    .q   (enable_result_q)
+  );
+
+  pucch_keep_reg u_enable_square (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[2]),
+    .q   (enable_square_q)
+  );
+
+  pucch_keep_reg u_enable_split (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[3]),
+    .q   (enable_split_q)
+  );
+
+  pucch_keep_reg u_enable_energy (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[4]),
+    .q   (enable_energy_q)
+  );
+
+  pucch_keep_reg u_enable_sum (
+    .clk (clk),
+    .rst (rst_q),
+    .d   (stage_valid[5]),
+    .q   (enable_sum_q)
+  );
 
   pucch_icg u_gate_info (
     .clk         (clk),
@@ -602,8 +684,6 @@ module pucch_lane #(
   // takes those of v[j].
   logic [23:0] coef_a_word [2][12];
   logic [23:0] coef_b_word [2][12];
-  logic [23:0] coef_a_selected;
-  logic [23:0] coef_b_selected;
   logic [12:0] coef_extended [4];     // a_re, a_im, b_re, b_im with a zero below
   logic [35:0] current_word;
   logic [35:0] previous_word;
@@ -621,12 +701,10 @@ module pucch_lane #(
     end
   end
 
-  assign coef_a_selected = coef_a_word[support_cell][tap_index];
-  assign coef_b_selected = coef_b_word[support_cell][tap_index];
-  assign coef_extended[0] = {coef_a_selected[11:0], 1'b0};
-  assign coef_extended[1] = {coef_a_selected[23:12], 1'b0};
-  assign coef_extended[2] = {coef_b_selected[11:0], 1'b0};
-  assign coef_extended[3] = {coef_b_selected[23:12], 1'b0};
+  assign coef_extended[0] = {coef_a_word[support_cell][tap_select[0]][11:0], 1'b0};
+  assign coef_extended[1] = {coef_a_word[support_cell][tap_select[1]][23:12], 1'b0};
+  assign coef_extended[2] = {coef_b_word[support_cell][tap_select[2]][11:0], 1'b0};
+  assign coef_extended[3] = {coef_b_word[support_cell][tap_select[3]][23:12], 1'b0};
 
   assign current_word = tap_word[index_current];
   assign previous_word = tap_word[index_previous];
