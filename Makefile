@@ -5,7 +5,7 @@ CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes early picture
+.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run
 
 all: place
 
@@ -26,7 +26,7 @@ lanes:
 	scripts/sim_lanes.sh
 
 test: model-test check-cases
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # PLACED DESIGN
 early: $(FLOW_DIR)/stitch.odb
@@ -36,7 +36,16 @@ early: $(FLOW_DIR)/stitch.odb
 ci: test flow-ci early
 
 # LAYOUT PICTURE
-# doc/layout.png is generated from the placed database and committed with its generator.
-picture: $(FLOW_DIR)/detail_place.odb
-	PICTURE_DB=$(FLOW_DIR)/detail_place.odb PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+# doc/layout.png is generated from the final database and committed with its generator.
+picture: $(FLOW_DIR)/final/final.odb
+	PICTURE_DB=$(FLOW_DIR)/final/final.odb PICTURE_BOXES=$(FLOW_DIR)/picture_boxes.txt $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/picture_boxes.txt doc/layout.png
+
+# SIGN-OFF
+# Every stage to GDS and the views, then signoff in both modes at both corners and the project's own
+# checks. A failing check does not stop the others, and the target fails at the end.
+signoff: gds views
+	$(MAKE) -k signoff-run
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --record

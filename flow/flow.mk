@@ -14,11 +14,17 @@ FLOW_STAGE = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FL
 # gates are allowed, and DFFHQx4 is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
-.PHONY: synth floorplan place flow-ci flow-check FORCE
+.PHONY: synth floorplan place cts grt route final gds views flow-ci flow-check FORCE
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 floorplan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/detail_place.odb
+cts: $(FLOW_DIR)/cts.odb
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final/final.odb
+gds: $(FLOW_DIR)/final/final.gds
+views: $(FLOW_DIR)/views/pucch_det_slow.lib $(FLOW_DIR)/views/pucch_det_fast.lib
 
 # STAMPS
 # A stage runs again when the content of its inputs changes. Its stamp holds a hash of its own inputs
@@ -39,6 +45,13 @@ $(eval $(call flow_stamp,global_place,$(FLOW_DIR)/scan.stamp flow/global_place.t
 $(eval $(call flow_stamp,stitch,$(FLOW_DIR)/global_place.stamp flow/stitch.tcl,true))
 $(eval $(call flow_stamp,repair,$(FLOW_DIR)/stitch.stamp flow/repair.tcl,true))
 $(eval $(call flow_stamp,detail_place,$(FLOW_DIR)/repair.stamp flow/detail_place.tcl,true))
+$(eval $(call flow_stamp,tree,$(FLOW_DIR)/detail_place.stamp flow/cts.tcl,true))
+$(eval $(call flow_stamp,cts,$(FLOW_DIR)/tree.stamp flow/cts_repair.tcl,true))
+$(eval $(call flow_stamp,grt,$(FLOW_DIR)/cts.stamp flow/grt.tcl,true))
+$(eval $(call flow_stamp,route,$(FLOW_DIR)/grt.stamp flow/drt.tcl,true))
+$(eval $(call flow_stamp,finish,$(FLOW_DIR)/route.stamp flow/finish.tcl,true))
+$(eval $(call flow_stamp,views,$(FLOW_DIR)/finish.stamp flow/views.tcl,true))
+$(eval $(call flow_stamp,gds,$(FLOW_DIR)/finish.stamp flow/flow.mk,klayout -v))
 
 # SYNTHESIS
 # ORFS runs in a make of its own, so that no setting of this one leaks in, and writes under the build folder.
@@ -65,6 +78,33 @@ $(eval $(call flow_stage,global_place,$(FLOW_DIR)/scan.odb))
 $(eval $(call flow_stage,stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call flow_stage,repair,$(FLOW_DIR)/stitch.odb))
 $(eval $(call flow_stage,detail_place,$(FLOW_DIR)/repair.odb))
+$(FLOW_DIR)/tree.odb: $(FLOW_DIR)/tree.stamp $(FLOW_DIR)/detail_place.odb
+	$(FLOW_STAGE) flow/cts.tcl > $(FLOW_DIR)/logs/tree.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/tree.log; exit 1; }
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp $(FLOW_DIR)/tree.odb
+	$(FLOW_STAGE) flow/cts_repair.tcl > $(FLOW_DIR)/logs/cts.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/cts.log; exit 1; }
+
+$(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp $(FLOW_DIR)/grt.odb
+	$(FLOW_STAGE) flow/drt.tcl > $(FLOW_DIR)/logs/route.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/route.log; exit 1; }
+
+$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/finish.stamp $(FLOW_DIR)/route.odb
+	$(FLOW_STAGE) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/finish.log; exit 1; }
+
+# GDS
+# KLayout streams the DEF with the kit's cell layouts and the platform's layer map. The SRAM views
+# are abstracts, so their cells stay empty.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+$(FLOW_DIR)/final/final.gds: $(FLOW_DIR)/gds.stamp $(FLOW_DIR)/final/final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/final/klayout.lyt --reference-dir $(FLOW_DIR)/final \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef > $(FLOW_DIR)/logs/gds.log 2>&1
+	cd $(FLOW_DIR)/final && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pucch_det -rd in_def=final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/logs/gds.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/gds.log; exit 1; }
 
 # CHECKS
 FLOW_CHECK_DB ?= $(FLOW_DIR)/stitch.odb
@@ -82,3 +122,8 @@ flow-ci: $(FLOW_DIR)/stitch.odb
 
 flow-check: $(FLOW_CHECK_DB)
 	$(FLOW_CHECK)
+
+# VIEWS
+# Each corner's timing view comes from a session with that corner alone.
+$(FLOW_DIR)/views/pucch_det_%.lib: $(FLOW_DIR)/views.stamp $(FLOW_DIR)/final/final.odb
+	FLOW_CORNERS=$* $(FLOW_STAGE) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }

@@ -3,8 +3,11 @@ set_thread_count $::env(FLOW_THREADS)
 
 # CORNERS
 # The SRAMs have a typical view only, which stands in at both corners under the 10% derate of the SDC.
-define_corners slow fast
+# A timing view is written in a session with its own corner alone, so FLOW_CORNERS can name one.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$flow_corners
 foreach {corner tag} {slow SS fast FF} {
+  if {$corner ni $flow_corners} continue
   foreach vt {L R SL} {
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
@@ -30,13 +33,18 @@ if {[info exists stage_input]} {
   link_design pucch_det
 }
 # A constraint that names nothing only warns in OpenSTA, so any message from the SDC stops the stage.
+# Once the tree is built, stages read it again after estimating parasitics, since the port budgets
+# follow the mean clock arrival.
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$::env(PROJECT_ROOT)/constraints/func.sdc"}]
-utl::teeStringBegin
-read_sdc $sdc_file
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {(WARNING|ERROR) STA-} $sdc_messages]} {
-  error "$sdc_file does not read clean"
+proc read_constraints {sdc_file} {
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set messages [utl::teeStringEnd]
+  if {[regexp {(WARNING|ERROR) STA-} $messages]} {
+    error "$sdc_file does not read clean"
+  }
 }
+read_constraints $sdc_file
 
 # PARASITICS
 # The platform's clock wire estimate (51 ohm/um) is far above that of M5 (19 ohm/um), where the tree is
@@ -47,3 +55,16 @@ set_wire_rc -clock -layer M5
 # CELL CHOICE
 # The kit's smallest cells and DFFHQx4, which has no scan twin, stay out of repair.
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7_75t_*}]
+
+# STAGE REPORT
+proc report_stage_timing {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+  report_checks -path_delay max -scenes slow -format full_clock_expanded
+  report_checks -path_delay min -scenes fast -format full_clock_expanded
+  report_design_area
+}

@@ -34,15 +34,17 @@ module pucch_det #(
   logic apb_rst;
 
   pucch_rst_sync u_rst_sync_core (
-    .clk      (clk),
-    .rst_n_in (rst_n),
-    .rst_out  (rst)
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (scan_mode),
+    .rst_out   (rst)
   );
 
   pucch_rst_sync u_rst_sync_apb (
-    .clk      (pclk),
-    .rst_n_in (presetn),
-    .rst_out  (apb_rst)
+    .clk       (pclk),
+    .rst_n_in  (presetn),
+    .test_mode (scan_mode),
+    .rst_out   (apb_rst)
   );
 
   // REGISTER ACCESS

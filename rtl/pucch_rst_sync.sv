@@ -2,6 +2,7 @@
 module pucch_rst_sync (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic test_mode,
   output logic rst_out
 );
 
@@ -18,6 +19,7 @@ module pucch_rst_sync (
     end
   end
 
-  assign rst_out = stage2_q;
+  // Test mode takes the reset straight from the pin, so that the tester controls it in capture.
+  assign rst_out = test_mode ? !rst_n_in : stage2_q;
 
 endmodule

@@ -35,6 +35,26 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs enter pucch_rst_sync, which asserts at once and releases after two clock edges"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q", "u_bridge.ack_q", "u_bridge.core_rst_q"]
+reason = "request and acknowledge levels of the register bridge and the core reset level for RESET_STATUS, each through two flops of pucch_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_write_q", "u_bridge.hold_wdata_q", "u_bridge.hold_word_q"]
+reason = "access held in pclk from the raising of req until the synchronized ack returns, and loaded in clk only on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata_q", "u_bridge.core_error_q"]
+reason = "read data and error held in clk while ack is high, and taken in pclk only on the synchronized ack"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address of 32-bit registers; bits 1 and 0 are ignored, as the interface note states"
+
 [power]
 mode = "func"
 workload = "test=workload"

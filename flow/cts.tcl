@@ -1,0 +1,162 @@
+set stage_input $::env(FLOW_BUILD)/detail_place.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on a macro tree of their own, which clocks them well ahead of the
+# registers. Their clock pins leave the net here and join the register tree after it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set pin [$inst findITerm clk]
+  lappend sram_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net that feeds the
+# nearest ungated register leaf, so that it sees the registers' latency and not that of the clock
+# gates. Hanging it on the leaf net itself loaded one leaf with four SRAMs and 150 um of wire.
+proc ungated_leaf {buffer root} {
+  while {1} {
+    set net [[$buffer findITerm A] getNet]
+    if {[$net getName] eq $root} { return 1 }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set buffer $driver
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set flops 0
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match *DF* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getSigType] eq "CLOCK"} {
+      incr flops
+    }
+  }
+  if {$flops} { lappend leaves $inst }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+foreach entry $sram_pins {
+  lassign $entry pin root
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance && [ungated_leaf $leaf $root]} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no register leaf found for [$sram getName]" }
+  set feed [[$best findITerm A] getNet]
+
+  # The buffer goes 2 um outside the macro edge that holds the pin.
+  set box [$sram getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$box xMin] : [$box xMax]}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation [expr {$edge + $side * 2000 - ($side < 0 ? [$buffer_master getWidth] : 0)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "SRAM [$sram getName] clocked by clkbuf_sram_$index from [$feed getName], beside the leaf [$best getName]"
+  incr index
+}
+global_connect
+detailed_placement
+
+# CHAIN ORDER BY CLOCK LEAF
+# Chains stitched by location alone hop between leaves of different gated trees, whose skew broke
+# hold on about 9,000 scan inputs. Each chain keeps its flops and its last flop, but is re-ordered
+# so that the flops of one leaf net follow each other, taking the leaves in the order in which the
+# first stitching met them.
+# The walk passes the buffers that repair put on scan nets, and those that drove only scan inputs
+# are removed once the chain is stitched again.
+proc next_scan_input {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "SI"} { return [list $inst $net] }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [next_scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    }
+  }
+  return ""
+}
+
+for {set index 0} {$index < 8} {incr index} {
+  set order {}
+  set found [next_scan_input [[$block findBTerm scan_in\[$index\]] getNet]]
+  set head [lindex $found 1]
+  while {$found ne ""} {
+    set inst [lindex $found 0]
+    lappend order $inst
+    set found [next_scan_input [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $order] < 2} { error "chain $index could not be traced" }
+  set last [lindex $order end]
+  set first_seen {}
+  set members {}
+  set position 0
+  foreach inst [lrange $order 0 end-1] {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {![dict exists $first_seen $leaf]} { dict set first_seen $leaf $position }
+    dict lappend members $leaf $inst
+    incr position
+  }
+  set reordered {}
+  foreach pair [lsort -integer -index 1 [lmap {leaf seen} $first_seen {list $leaf $seen}]] {
+    lappend reordered {*}[dict get $members [lindex $pair 0]]
+  }
+  lappend reordered $last
+  if {[llength $reordered] != [llength $order]} { error "chain $index lost flops in re-ordering" }
+
+  # The last flop keeps its place, so the scan output stays as it was.
+  foreach inst $reordered { [$inst findITerm SI] disconnect }
+  set previous $head
+  foreach inst $reordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  puts [format "chain %d: %d flops on %d leaf nets" $index [llength $reordered] [dict size $members]]
+}
+
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr found
+    incr removed
+  }
+}
+
+puts "removed $removed buffers that drove only scan inputs"
+
+# A fresh session times the rewired netlist, since the timer keeps pins of the removed buffers.
+write_db $::env(FLOW_BUILD)/tree.odb

@@ -1,0 +1,13 @@
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_BUILD)/grt.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+file mkdir $::env(FLOW_BUILD)/reports
+
+# DETAILED ROUTE
+# The seed and the thread count are pinned, so that a run repeats exactly.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 42 -droute_end_iter 64 \
+  -output_drc $::env(FLOW_BUILD)/reports/route_drc.rpt -verbose 1
+check_antennas
+
+write_db $::env(FLOW_BUILD)/route.odb

@@ -1,0 +1,24 @@
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_BUILD)/final/final.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set corner $::env(FLOW_CORNERS)
+set views $::env(FLOW_BUILD)/views
+file mkdir $views
+
+# The neighbor's driving cell stays out of the view, or it is counted again in every arc at the top.
+set_drive 0 [all_inputs]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+
+# VIEWS
+write_timing_model -library_name pucch_det_$corner $views/pucch_det_$corner.lib
+if {$corner eq "slow"} {
+  write_spef $views/pucch_det.spef
+  write_abstract_lef -bloat_occupied_layers $views/pucch_det.lef
+  write_verilog $views/pucch_det.v
+  write_sdc -no_timestamp $views/pucch_det.sdc
+}
