@@ -70,7 +70,9 @@ Each reset port enters a synchronizer (``pucch_rst_sync``) with asynchronous ass
 and release after two clock edges. Each unit holds a registered copy of its domain's
 synchronized reset and resets its control registers synchronously from it. Datapath
 registers have no reset. ASAP7's scan flops have no asynchronous reset, so only the
-reset synchronizers use one, and they stay out of the scan chains.
+reset synchronizers use one, and they stay out of the scan chains. In test mode
+(``scan_mode`` = 1) each synchronizer passes its reset pin straight through, so that the
+tester controls the resets during capture.
 
 A core reset alone clears the banks (both free), the load in progress, the descriptors,
 the lanes, detection with its open occasions and egress queue, the profile words (all
@@ -614,7 +616,27 @@ after the taps. The chains are stitched after global placement, each domain's fl
 split west to east into stripes of equal count, one chain a stripe. A chain runs south
 through the west half of its stripe and back north through the east half, so both ends
 lie toward the scan pins. Chain 0 holds the 88 ``pclk`` flops, and chains 1 to 7 hold
-1,898 ``clk`` flops each.
+about 1,994 ``clk`` flops each.
+
+Once the clock tree is built, each chain is stitched again with the same flops and the
+same last flop, taking the flops of one leaf clock net together, in the order in which
+the first stitching met the leaves. Chains stitched by location alone hop between the
+leaves of different gated trees, and their skew broke hold on about 9,000 scan inputs.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by OpenROAD with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in LVT and a
+``BUFx24`` root, with clock wires estimated on M5. The clock gates are sinks of the
+top tree, and each gated net gets a tree of its own. The SRAM clock pins are taken off
+the net while the tree is built, since the tree builder would otherwise give the macros a
+tree of their own that clocks them well ahead of the registers. Each SRAM then gets a
+``BUFx8`` beside its clock pin, fed from the net that drives the nearest ungated
+register leaf, so that the SRAM sees the latency of a register leaf. The SDC is read
+again with propagated clocks, so the port budgets follow the tree, and setup and then
+hold are repaired at both corners, hold with a margin of 10 ps. The SRAM models ask
+about 50 ps of hold on every input, which takes several hold buffers per write-data
+pin.
 
 Verification plan
 -----------------

@@ -15,6 +15,7 @@ proc route_overflow {args} {
   utl::teeStringBegin
   global_route {*}$args
   set log [utl::teeStringEnd]
+  puts $log
   return [regexp {GRT-0115} $log]
 }
 
@@ -33,7 +34,7 @@ set overflow [route_overflow -end_incremental -allow_congestion -congestion_repo
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 set overflow [route_overflow -end_incremental -allow_congestion -congestion_report_file $::env(FLOW_BUILD)/reports/congestion_repair_timing.rpt]

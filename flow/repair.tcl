@@ -12,7 +12,12 @@ foreach port {scan_en scan_mode} {
 }
 
 # DESIGN RULES
+# The test controls are constants under the SDC's case analysis, and repair_design leaves a constant
+# net alone, which left scan_en driving 14,182 pins from one buffer. Their trees are built with the
+# analysis lifted.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # SETUP
 repair_timing -setup -setup_margin 20

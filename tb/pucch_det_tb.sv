@@ -188,6 +188,12 @@ module pucch_det_tb;
     join
   end
 
+  task automatic set_clock_period(input real nanoseconds);
+    @(negedge clk);
+    clk_high_ps = int'(nanoseconds * 500.0);
+    clk_low_ps = int'(nanoseconds * 1000.0 + 0.5) - clk_high_ps;
+  endtask
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (started && !finished && cycle > watchdog_cycles) begin
@@ -309,6 +315,7 @@ module pucch_det_tb;
   logic [191:0] stream_ing_data = '0;
   logic probe = 1'b0;
   logic egress_ready = 1'b0;
+  logic test_mode = 1'b0;
 
   assign desc_valid = probe | stream_desc_valid;
   assign desc_data = probe ? 64'h0000_0000_0000_0000 : stream_desc_data;
@@ -316,7 +323,7 @@ module pucch_det_tb;
   assign ing_data = probe ? {6{32'h0001_0001}} : stream_ing_data;
   assign eg_ready = probe | egress_ready;
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
+  assign scan_mode = test_mode;
   assign scan_in = 8'h00;
 
   // EGRESS READY
@@ -1009,6 +1016,64 @@ module pucch_det_tb;
     else repeat (2) @(posedge pclk);
   endtask
 
+  // SLOW CORE CLOCK
+  // With clk slower than pclk, the request of back-to-back accesses can fall and rise again
+  // within one clk period, unseen by the core half. The bridge must wait for the old
+  // acknowledge to fall before it raises a new request, or the access hangs. The period steps
+  // through values that are no multiple of pclk's, so the short request pulse meets many phases.
+  localparam real SLOW_FIRST_NS = 9.7;
+  localparam real SLOW_STEP_NS = 2.1;
+  localparam int SLOW_ROUNDS = 16;
+
+  task automatic slow_clock_accesses();
+    logic [31:0] pattern;
+    set_clock_period(SLOW_FIRST_NS);
+    hold_reset(20, 8, 40.0);
+    release_apb_reset();
+    release_core_reset();
+    repeat (8) @(posedge clk);
+
+    pattern = 32'h2545_F491;
+    for (int round = 0; round < SLOW_ROUNDS; round++) begin
+      set_clock_period(SLOW_FIRST_NS + SLOW_STEP_NS * round);
+      pattern = xorshift(pattern);
+      apb_checked(1'b0, 0, ADDR_ID, 32'h0, 32'h5055_4330, 32'hFFFF_FFFF, 32'h0, 32'h0);
+      apb_checked(1'b1, 0, ADDR_THRESHOLD0, {16'h0, pattern[15:0]}, 32'h0, 32'h0, 32'h0, 32'h0);
+      apb_checked(1'b0, 0, ADDR_THRESHOLD0, 32'h0, {16'h0, pattern[15:0]}, 32'hFFFF_FFFF, 32'h0, 32'h0);
+      apb_checked(1'b0, 0, ADDR_STATUS, 32'h0, 32'h100, 32'h103, 32'h0, 32'h0);
+      if (round == SLOW_ROUNDS / 2) apb_reset_op(4);
+    end
+
+    set_clock_period(period_ns);
+  endtask
+
+  // TEST MODE RESETS
+  // In test mode the reset pins bypass their synchronizers, so the core leaves reset at once
+  // and the first access after the release must complete.
+  task automatic test_mode_resets();
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+    apb_checked(1'b0, 0, ADDR_ID, 32'h0, 32'h5055_4330, 32'hFFFF_FFFF, 32'h0, 32'h0);
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_access(1'b0, ADDR_ID, 32'h0, read_data, error, aborted);
+    if (!error) fail("read of ID in test mode with rst_n low did not fail");
+    hold_reset(16, 8, 32.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_checked(1'b0, 0, ADDR_ID, 32'h0, 32'h5055_4330, 32'hFFFF_FFFF, 32'h0, 32'h0);
+    apb_reset_op(4);
+
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
   // COMMAND SEQUENCER
   real rate_start_ns;
   int rate_start_records;
@@ -1160,8 +1225,18 @@ module pucch_det_tb;
     $display("run %s: %0d loads, %0d records, %0d lanes, clk %0.3f ns, pclk offset %0d ps", case_base, load_total,
              record_total, lanes, period_ns, pclk_offset_ps);
 
-    // power-on reset of both domains
     repeat (3) @(posedge pclk);
+
+    // slow-clock and test-mode checks ahead of the run
+    if (test_name == "reset_apb") begin
+      slow_clock_accesses();
+      test_mode_resets();
+      @(negedge clk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+    end
+
+    // power-on reset of both domains
     hold_reset(20, 8, 40.0);
     release_apb_reset();
     release_core_reset();

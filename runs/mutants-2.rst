@@ -1,0 +1,112 @@
+mutants-2: survivors of the first mutants run
+=============================================
+
+We ran ``signoff run signoff/pucch_det.toml --only design,bench -j 4`` and then
+``--only mutants -j 4`` on the RTL of commit ``5d92e79`` with the testbench below. Both
+passed. The twelve runs took 19.5 s of simulation together on a loaded machine, and the
+timed figures did not move (``bench_cycles`` 46301, ``bench_throughput_mps`` 176.9, clk
+applied at 0.942 ns). Mutant 92 was set aside by signoff's own rule as changing only a
+RAM's idle pins. Four mutants survived::
+
+   PASS  mutants      2 of 2 items passed, 495 s
+   survivor 9 (all): rtl/pucch_icg.sv:9: ... clk inverted at pin CLK of u_profile.cleared_words[1].u_gate_cleared.u_cell
+   survivor 19 (all): rtl/pucch_idft12.sv:15: lanes[1].u_lane.u_idft.twice_x1_im[9] inverted in 'value < -22'sd131072'
+   survivor 25 (all): rtl/pucch_detect.sv:503: u_detect.noise_tree[6].compress.group[0].c[3] inverted in 'a ^ b ^ c'
+   survivor 91 (control): rtl/pucch_sched.sv:126: u_sched.entry_q[5] inverted (Yosys's $dff, pin Q, bit 5 of 7)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mutants-1
+     - mutants-2
+   * - caught over all modules (bar 26 of 30)
+     - 26 of 30
+     - 27 of 30
+   * - caught in control logic (bar 14 of 20)
+     - 17 of 20
+     - 19 of 20
+   * - survivors
+     - 7
+     - 4
+
+Bridge request while the acknowledge is high
+--------------------------------------------
+
+The bridge mutant that raises ``req`` while the synchronized ``ack`` is still high (106 in
+mutants-1, 103 now) is caught by ``test=reset_apb``. That run now starts with the core
+clock slower than ``pclk``. After a power-on reset it makes 16 rounds of four back-to-back
+accesses (read ``ID``, write and read back ``THRESHOLD[0]``, read ``STATUS``) with the clk
+period stepping from 9.7 ns to 41.2 ns, and an APB reset after round 8. It then returns clk
+to the stated period. With the mutant, ``req`` is low for only five ``pclk`` cycles
+(20 ns) between two accesses of the testbench's APB master. Once the clk period is longer,
+the core half can miss the low pulse and stay in its acknowledge state. The first access
+hangs in round 9 (clk 28.6 ns)::
+
+   ERROR 7910.948 ns, cycle 424: APB access to 104 never completed
+
+Reset bypass in test mode
+-------------------------
+
+A run of the mutants check on commit ``5d92e79`` before the change below left one more
+control survivor, 100 (``'!rst_n_in' stuck at 1`` in ``u_rst_sync_core.rst_out``), which
+holds the core in reset whenever ``scan_mode`` is high. The testbench tied ``scan_mode``
+low. Before its own power-on reset, ``test=reset_apb`` now also raises ``scan_mode`` with
+``scan_en`` low, reads ``ID``, reads it again with ``rst_n`` low (it must fail), releases
+``rst_n`` and reads ``ID`` at once, and applies an APB reset. The run's usual power-on
+reset follows both segments, so the rest of the run and its figures are as before. The
+mutant fails the first read::
+
+   ERROR 16910.948 ns, cycle 732:  read 000: pslverr 1, expected 0
+
+Remaining survivors
+-------------------
+
+We found no way to show any of the four at the ports of ``pucch_det``. Signoff's own
+prover works on the whole design and did not decide them, so we checked each one on its
+own unit. The harnesses are outside the repository, under ``build/mutants2/formal`` and
+``build/mutants2/m25``.
+
+- 9: the clock gate of the cell-1 cleared bits runs on the inverted clock, so the bits take
+  the same inputs half a cycle early. The early value is seen only by a lane update of the
+  same word that starts 2 cycles after another, by a snapshot in the cycle of a write-back
+  to its cell (which the snapshot arbitration excludes) or after a reset that lasts one
+  clock edge. ``sby -f m9.sby prove`` (``abc pdr``) on a miter of ``pucch_profile``
+  against the mutant passed in 673 s. In that proof the memories are cut and their pins
+  compared, ``scan_en`` is low, ``rst`` lasts at least two edges (as ``pucch_rst_sync``
+  guarantees with ``scan_mode`` low), lane updates are at least 4 cycles apart (the lane schedule of the
+  Lemonra-PUCCH plan, section Delay profile), and the unit's two assertions are assumed.
+  The same proof without the lane spacing fails at step 9. This is a proof under the
+  plan's lane schedule, which is not itself proved.
+- 19: the flipped bit is bit 7 of a 20-bit value compared with -2^17. That comparison
+  depends only on bits 19 to 17. ``sat -prove same 1 -set flip 1 -verify`` in Yosys, on
+  the comparator's netlist line with and without the flip, proved it, and the same check
+  with bit 17 flipped fails.
+- 25: the flip adds or subtracts 8 in the final carry-save row of the noise product, and
+  the noise keeps bits 42 to 19 of the product. A C model of the tree (the RTL's rows,
+  levels and widths) compared the two for every 25-bit sum and all 13 reciprocal values,
+  436,207,616 cases, with no difference. The model also matches
+  ``usat_18(rnd(sum x reciprocal, 19))`` in every case, and a flip of bit 19 in its place
+  differs in 197,131,116. This is an exhaustive check of a model, not a proof on the RTL.
+- 91: the inverted ``Q`` also feeds the hold path, so bit 5 toggles in every cycle
+  without an issue. ``entry_q`` is read only in slot cycles, and the slot phases
+  ``(12/L) l`` are all even, so every read sees the true count. ``sby -f m91.sby`` on a
+  miter of ``pucch_sched`` against the mutant, from zero, with a latch model of the clock
+  gate cell and no assumption on the inputs, passed at 1, 2 and 3 lanes (1025 s, 383 s
+  and 597 s). The same inversion without the hold feedback fails at step 23.
+
+Mutant 101 of mutants-1 (the lane's ``rst_q`` ignored by ``enable_result_q``) is no longer
+drawn, because the lane's enable flops moved into ``pucch_keep_reg`` instances. The reason
+given in mutants-1 applies to the same change in ``u_enable_result`` but was not checked
+again.
+
+Not checked
+-----------
+
+- The gate-level runs have not been repeated with the slow-clock and test-mode segments,
+  so it is open whether the scan-inserted netlist behaves the same with ``scan_mode`` high
+  and ``scan_en`` low.
+- The slow segment runs clk outside the ``func`` mode's period. The specification sets no
+  ratio between the clocks, and the handshake is meant to work at any ratio.
+- The four survivors still count as survivors in signoff, because its prover did not
+  decide them.
