@@ -5,7 +5,7 @@ CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run
+.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run own-checks power-windows slvt-share utilization
 
 all: place
 
@@ -45,7 +45,26 @@ picture: $(FLOW_DIR)/final/final.odb
 # Every stage to GDS and the views, then signoff in both modes at both corners and the project's own
 # checks. A failing check does not stop the others, and the target fails at the end.
 signoff: gds views
-	$(MAKE) -k signoff-run
+	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --record
+
+# OWN CHECKS
+# What signoff does not measure: power windows at TT, SLVT share and utilization from the layout.
+FINAL_DB ?= $(FLOW_DIR)/final/final.odb
+FINAL_NETLIST ?= $(FLOW_DIR)/final/final.v
+FINAL_SPEF ?= $(FLOW_DIR)/views/pucch_det.spef
+POWER_REQUIRE_SPEF ?= 1
+
+own-checks: power-windows slvt-share utilization
+
+power-windows:
+	FLOW_HOME=$(FLOW_HOME) scripts/power_windows.sh --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
+	  --db $(FINAL_DB) --require-spef $(POWER_REQUIRE_SPEF)
+
+slvt-share:
+	SLVT_DB=$(FINAL_DB) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
+
+utilization:
+	UTIL_DB=$(FINAL_DB) UTIL_FLOORPLAN_DB=$(FLOW_DIR)/scan.odb $(OPENROAD) -no_init -exit scripts/utilization.tcl

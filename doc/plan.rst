@@ -507,18 +507,18 @@ core height is rounded up to whole rows (0.27 um), and the die adds a margin of 
    * - quantity
      - value
    * - standard cells, scan flops in
-     - 13,549 um2
+     - 13,691 um2
    * - macros (6 x 16.72 x 42.0, 3 x 33.25 x 46.8)
      - 8,882 um2
    * - core
-     - 292.14 x 144.99 um
+     - 293.22 x 145.53 um
    * - die
-     - 294.30 x 147.15 um
+     - 295.38 x 147.69 um (43,625 um2)
    * - utilization at the floorplan
-     - 53.0%
+     - 52.9%
 
-These figures are from the synthesis of run place-1 and move with the RTL until the freeze. The
-macro plan below needs a core at least 118.9 um high.
+These figures are from the synthesis of the frozen RTL (commit ``5d92e79``), and the
+outline is frozen with it. The macro plan below needs a core at least 118.9 um high.
 
 Macros
 ~~~~~~
@@ -637,6 +637,12 @@ again with propagated clocks, so the port budgets follow the tree, and setup and
 hold are repaired at both corners, hold with a margin of 10 ps. The SRAM models ask
 about 50 ps of hold on every input, which takes several hold buffers per write-data
 pin.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5d92e79``, and the outline above with it. A later RTL change
+needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Verification plan
 -----------------

@@ -6,7 +6,7 @@ file mkdir $::env(FLOW_BUILD)/reports
 # DETAILED ROUTE
 # The seed and the thread count are pinned, so that a run repeats exactly.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 42 -droute_end_iter 64 \
+detailed_route -or_seed 42 -droute_end_iter 64 \
   -output_drc $::env(FLOW_BUILD)/reports/route_drc.rpt -verbose 1
 check_antennas
 

@@ -10,13 +10,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
-# The router reports overflow only in its log, so each route is captured and read.
+# The router reports overflow only in its log, so each route is captured and its congestion table
+# read. A route whose table is missing stops the stage, since no overflow could be judged.
 proc route_overflow {args} {
   utl::teeStringBegin
-  global_route {*}$args
+  global_route -verbose {*}$args
   set log [utl::teeStringEnd]
-  puts $log
-  return [regexp {GRT-0115} $log]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+    error "global route printed no congestion table"
+  }
+  return [expr {$overflow > 0 || [regexp {GRT-0115} $log]}]
 }
 
 pin_access
