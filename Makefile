@@ -5,7 +5,7 @@ CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run own-checks power-windows slvt-share utilization
+.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run own-checks scan-shift reset-sim power-windows slvt-share utilization
 
 all: place
 
@@ -51,13 +51,20 @@ signoff-run:
 	$(SIGNOFF) run $(CONFIG) --record
 
 # OWN CHECKS
-# What signoff does not measure: power windows at TT, SLVT share and utilization from the layout.
+# What signoff does not measure: the scan shift through every chain and the four-state reset
+# simulation on the final netlist, power windows at TT, SLVT share and utilization from the layout.
 FINAL_DB ?= $(FLOW_DIR)/final/final.odb
 FINAL_NETLIST ?= $(FLOW_DIR)/final/final.v
 FINAL_SPEF ?= $(FLOW_DIR)/views/pucch_det.spef
 POWER_REQUIRE_SPEF ?= 1
 
-own-checks: power-windows slvt-share utilization
+own-checks: scan-shift reset-sim power-windows slvt-share utilization
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST)
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py $(FINAL_NETLIST)
 
 power-windows:
 	FLOW_HOME=$(FLOW_HOME) scripts/power_windows.sh --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) \
