@@ -4,7 +4,8 @@ Runs
 One row per flow run that decided something. Timing is at the SS corner in ``func``,
 with 5% OCV, 30 ps setup uncertainty, ideal clocks and placement parasitics, from the
 flow's own reports. Hold, overflow and DRC are not measured before the clock tree and
-routing exist.
+routing exist. From the clock tree on, clocks are propagated and hold is at FF with 8 ps
+uncertainty, still on the flow's own parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +40,33 @@ routing exist.
      - not run
      - not run
      - 292.1 x 145.0, 53.0% (54% placed)
+   * - place-2
+     - ``c035147``
+     - detailed placement
+     - not recorded
+     - +31.3
+     - 0
+     - -0.3 (ideal clocks)
+     - not run
+     - not run
+     - 293.2 x 145.5, 54% placed
+   * - cts-1
+     - ``c035147``
+     - clock tree, trial trees stopped at hold repair
+     - as place-2
+     - not finished
+     - not finished
+     - -80 to -144 before repair
+     - not run
+     - not run
+     - 293.2 x 145.5
+   * - route-1
+     - ``5d92e79``
+     - global route (detailed routing running)
+     - 94,997 / 106,081 after global route
+     - +11.3
+     - 0
+     - +8.3
+     - 0 (23.8% of resources used)
+     - 31,021 markers after the first pass
+     - 293.2 x 145.5, 57% after global route

@@ -1,0 +1,69 @@
+route-1: first pass to routing
+==============================
+
+The frozen RTL (commit ``5d92e79``) synthesized to 94,997 cells and was taken through the
+project's stages with 8 threads: floorplan, grid, taps, scan swap, global placement,
+stitching, repair, detailed placement, the clock tree (``flow/cts.tcl``), repair after the
+tree (``flow/cts_repair.tcl``), global route with repair (``flow/grt.tcl``) and detailed
+route (``flow/drt.tcl``). The flow scripts are those of commit ``97c737d``.
+
+The first start of this run stopped at the tree stage's repair, because ``scan_en`` drove
+14,182 pins from one buffer (GRT-0281 in a trial global route): repair_design leaves a net
+under case analysis alone. The repair stage now lifts the analysis on ``scan_en`` and
+``scan_mode`` around repair_design, which put 1,172 buffers on 333 nets. The first detailed
+route stopped at once on an option that this OpenROAD refuses (DRT-0509) and was started
+again without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS at SS (ps)
+     - hold at FF (ps)
+     - design area, utilization
+     - note
+   * - detailed placement
+     - +16.3
+     - -0.3 (ideal)
+     - 23,077 um2, 54%
+     - 
+   * - clock tree, after repair
+     - +15.1
+     - +9.8
+     - 24,234 um2, 57%
+     - 5,717 hold buffers; 2,851 hold endpoints before repair, worst -65.6 ps
+   * - global route, after repair
+     - +11.3
+     - +8.3
+     - 24,260 um2, 57%
+     - 286 hold buffers, 106,081 cells
+
+Global routing used 23.8% of the M2 to M7 resources with no overflow on any layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              873610        343916           39.37%             0 /  0 /  0
+   M3             1198137        422378           35.25%             0 /  0 /  0
+   M4              920796        265793           28.87%             0 /  0 /  0
+   M5              981766        112586           11.47%             0 /  0 /  0
+   M6              711618        134968           18.97%             0 /  0 /  0
+   M7              718215          6482            0.90%             0 /  0 /  0
+   Total          5404142       1286123           23.80%             0 /  0 /  0
+
+The stage's own log had no such table, since this OpenROAD prints it only with
+``-verbose``; the table above is from a second global route of the stage's database, and
+the stage now reads it.
+
+The first pass of detailed routing took 57 minutes and left 31,021 markers, most of them
+end-of-line keep-out, shorts and spacing on M2 and M3::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   1669      0    361      0    205      0     14
+   Metal Spacing       83      0    799      0   2004      0    539      0     93
+   Short                0      1   3076     90    736     19    528     21    115
+   eolKeepOut           0      0   8829      0   1220      0    903      0     69
+
+Signoff checks run on the clock-tree database of this run, through a trial configuration
+that differs from ``signoff/pucch_det.toml`` only in ``files.odb``: structure and crossings
+passed once the bridge's crossings and the ignored address bits were listed, equiv passed,
+gatesim passed 24 of 24 runs (1,208 s), and rtl passed (1,482 s) once the register arrays
+that synthesis reshapes were listed under ``[[retimed]]``.
