@@ -19,6 +19,7 @@ while [ $# -gt 0 ]; do
     --idle-limit) IDLE_LIMIT=$2; shift 2 ;;
     --partial-limit) PARTIAL_LIMIT=$2; shift 2 ;;
     --build) BUILD=$2; shift 2 ;;
+    --threads) THREADS=$2; shift 2 ;;
     *) echo "FAIL: unknown argument $1"; echo "POWER WINDOWS FAIL"; exit 1 ;;
   esac
 done

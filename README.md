@@ -23,8 +23,8 @@ scripts/layout_picture.py); it is redrawn from the final database once routing e
 The design is not signed off. Run route-1 of the frozen RTL is through the clock tree and
 global route and is in detailed routing; no GDS and no full `signoff` run exist yet. The
 figures below are the flow's own (OpenROAD with its parasitic estimates), or from signoff
-checks run on the clock-tree database of route-1, or from the own checks run on the placed
-database of place-1, as the last column says.
+checks run on the clock-tree database of route-1, or from the own checks run on the
+database and netlist of route-1 after global route, as the last column says.
 
 The RTL is frozen at commit `5d92e79` (see the plan, section RTL freeze), with the
 outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
@@ -37,11 +37,11 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 | DRC markers of the router | 0 | 31,021 after the first pass, routing continues | route-1 |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench` in the CI run on `1b7fd71` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
-| outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan | route-1 |
-| SLVT share | at most 28% of cells | 18.29% | own check, place-1 database |
-| idle, partial-load power at TT | at most 16%, 40% of full load | 6.9%, 17.3% (19.2 mW full load, cells only) | own check, place-1 database |
-| scan shift | every chain flushes | 8 of 8 chains, 13,988 flops | own check, place-1 netlist |
-| reset, four-state | no control output unknown | passed | own check, place-1 and synthesized netlists |
+| outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% after global route | route-1 |
+| SLVT share | at most 28% of cells | 15.70% of 106,081 cells | own check, route-1 after global route |
+| idle, partial-load power at TT | at most 16%, 40% of full load | 14.5%, 24.4% (25.8 mW full load, cells only, placement parasitics) | own check, route-1 after global route |
+| scan shift | every chain flushes | 8 of 8 chains, 14,048 flops | own check, route-1 after global route |
+| reset, four-state | no control output unknown | passed | own check, route-1 after global route |
 | coverage | 90% of lines and branches | passed | signoff `coverage`, CI run on `1b7fd71` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `mutants`, runs/mutants-2.rst |
 | equivalence, RTL, structure, crossings, gate simulation | pass | passed | signoff on the clock-tree database of route-1 |
@@ -63,9 +63,11 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
   were listed under `[[retimed]]`. Their fan-out now rests on random cycles instead of a
   proof. Packed arrays in the RTL would remove the reshaping; that RTL change is the next
   one, with this report as its reason.
-- 581 flops sit on the ungated `clk`, about 179 of them enable flops that hold with a mux,
-  and they take most of the idle power (0.80 of 1.33 mW on the placed database). Idle meets
-  its target, but the plan puts every register group behind a clock gate.
+- Idle power is 14.5% of full load against the 16% bar, a small margin. Of the 3.74 mW
+  idle figure, 2.43 mW is clock power, most of it in the ungated top of the tree and the 581
+  flops on the ungated `clk`; about 179 of those are enable flops that hold with a mux,
+  although the plan puts every register group behind a clock gate. The figure has
+  placement parasitics, not extracted ones.
 - The hold repair after the tree inserted 5,717 buffers for a 10 ps margin, mostly on SRAM
   write-data pins (the SRAM models ask about 50 ps of hold) and scan inputs.
 - Mutants 9, 19, 25 and 91 survive: 19 and 91 have proofs, 9 a proof under the plan's
