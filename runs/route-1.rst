@@ -62,6 +62,10 @@ end-of-line keep-out, shorts and spacing on M2 and M3::
    Short                0      1   3076     90    736     19    528     21    115
    eolKeepOut           0      0   8829      0   1220      0    903      0     69
 
+The second pass took another 60 minutes and left 4,968 markers. Detailed routing of this
+size at 8 threads is therefore the longest stage by far, about as long as everything before
+it together.
+
 Signoff checks run on the clock-tree database of this run, through a trial configuration
 that differs from ``signoff/pucch_det.toml`` only in ``files.odb``: structure and crossings
 passed once the bridge's crossings and the ignored address bits were listed, equiv passed,

@@ -35,7 +35,7 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 | core clock at SS (setup) | 941 ps, WNS >= 0 | +11.3 ps after global route (flow estimate) | route-1 |
 | hold at FF, uncertainty 8 ps | >= 0 | +8.3 ps after global route (flow estimate) | route-1 |
 | global route overflow | none | 0 on every layer, 23.8% of resources | route-1 |
-| DRC markers of the router | 0 | 31,021 after the first pass, routing continues | route-1 |
+| DRC markers of the router | 0 | 31,021 after the first pass, 4,968 after the second, routing continues | route-1 |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench` in the CI run on `1b7fd71` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
 | outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% after global route | route-1 |
