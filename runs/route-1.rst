@@ -5,7 +5,9 @@ The frozen RTL (commit ``5d92e79``) synthesized to 94,997 cells and was taken th
 project's stages with 8 threads: floorplan, grid, taps, scan swap, global placement,
 stitching, repair, detailed placement, the clock tree (``flow/cts.tcl``), repair after the
 tree (``flow/cts_repair.tcl``), global route with repair (``flow/grt.tcl``) and detailed
-route (``flow/drt.tcl``). The flow scripts are those of commit ``97c737d``.
+route (``flow/drt.tcl``). The stages through global route ran with the scripts of commit
+``3bb44e6`` and detailed routing with ``flow/drt.tcl`` of commit ``97c737d``; the later
+congestion-table check in ``flow/grt.tcl`` did not run in this run.
 
 The first start of this run stopped at the tree stage's repair, because ``scan_en`` drove
 14,182 pins from one buffer (GRT-0281 in a trial global route): repair_design leaves a net
@@ -62,9 +64,21 @@ end-of-line keep-out, shorts and spacing on M2 and M3::
    Short                0      1   3076     90    736     19    528     21    115
    eolKeepOut           0      0   8829      0   1220      0    903      0     69
 
-The second pass took another 60 minutes and left 4,968 markers. Detailed routing of this
-size at 8 threads is therefore the longest stage by far, about as long as everything before
-it together.
+The second pass took another 60 minutes and left 4,968 markers, and the third 41 minutes
+and 3,677, still led by M2 end-of-line keep-out (999) and M3 spacing (608)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    226      0     81      0     53      0      3
+   Metal Spacing       15     62      0    608      0     71      0     22
+   Short                0    153      6    138      0     74      0      9
+   eolKeepOut           0    999      0    263      0    233      0     18
+
+Detailed routing of this size at 8 threads is the longest stage by far, longer than
+everything before it together, and it had not converged when the session ended, so this
+run has no routed database. The router writes its marker file only at its end, so where
+the markers lie was not read. The next run should write the markers every few passes
+(``-drc_report_iter_step``) to find the cause, use more threads, and try global-route
+adjustments that spread M2 and M3, which this run left at the platform's 0.25.
 
 Signoff checks run on the clock-tree database of this run, through a trial configuration
 that differs from ``signoff/pucch_det.toml`` only in ``files.odb``: structure and crossings

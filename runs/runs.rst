@@ -68,5 +68,5 @@ uncertainty, still on the flow's own parasitics.
      - 0
      - +8.3
      - 0 (23.8% of resources used)
-     - 31,021 markers after the first pass, 4,968 after the second
+     - 31,021, 4,968 and 3,677 markers after passes 1 to 3, not converged
      - 293.2 x 145.5, 57% after global route
