@@ -73,9 +73,9 @@ and 3,677, still led by M2 end-of-line keep-out (999) and M3 spacing (608)::
    Short                0    153      6    138      0     74      0      9
    eolKeepOut           0    999      0    263      0    233      0     18
 
-Detailed routing of this size at 8 threads is the longest stage by far, longer than
-everything before it together, and it had not converged when the session ended, so this
-run has no routed database. The router writes its marker file only at its end, so where
+The fourth pass (23 minutes) left 249 markers and the fifth (7 minutes) 42. Detailed
+routing of this size at 8 threads is the longest stage by far, longer than everything
+before it together. The router writes its marker file only at its end, so where
 the markers lie was not read. The next run should write the markers every few passes
 (``-drc_report_iter_step``) to find the cause, use more threads, and try global-route
 adjustments that spread M2 and M3, which this run left at the platform's 0.25.

@@ -68,5 +68,5 @@ uncertainty, still on the flow's own parasitics.
      - 0
      - +8.3
      - 0 (23.8% of resources used)
-     - 31,021, 4,968 and 3,677 markers after passes 1 to 3, not converged
+     - 31,021, 4,968, 3,677, 249 and 42 markers after passes 1 to 5
      - 293.2 x 145.5, 57% after global route

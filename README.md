@@ -22,8 +22,8 @@ here from the global-route database because detailed routing did not finish.
 ## Status
 
 The design is not signed off. Run route-1 of the frozen RTL went through the clock tree and
-global route; its detailed routing had not converged when the session ended, so no GDS and
-no full `signoff` run exist yet. The
+global route; its detailed routing was still running at this commit, so no GDS and no
+full `signoff` run exist yet. The
 figures below are the flow's own (OpenROAD with its parasitic estimates), or from signoff
 checks run on the clock-tree database of route-1, or from the own checks run on the
 database and netlist of route-1 after global route, as the last column says.
@@ -36,7 +36,7 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 | core clock at SS (setup) | 941 ps, WNS >= 0 | +11.3 ps after global route (flow estimate) | route-1 |
 | hold at FF, uncertainty 8 ps | >= 0 | +8.3 ps after global route (flow estimate) | route-1 |
 | global route overflow | none | 0 on every layer, 23.8% of resources | route-1 |
-| DRC markers of the router | 0 | 31,021, 4,968 and 3,677 after passes 1 to 3; not converged | route-1 |
+| DRC markers of the router | 0 | 31,021, 4,968, 3,677, 249 and 42 after passes 1 to 5; routing still running at this commit | route-1 |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench` in the CI run on `1b7fd71` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
 | outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% after global route | route-1 |
@@ -52,9 +52,9 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 
 ## Open items
 
-- Detailed routing of route-1 had not converged when the session ended (3,677 markers
-  after three passes of about an hour each at 8 threads), so fill, GDS, hand-off views and
-  the full `signoff` run in both modes have not run; every check that needs them is listed in `signoff/pending`, with the
+- Detailed routing of route-1 was still running at this commit (42 markers after five
+  passes, the first three of about an hour each at 8 threads), so fill, GDS, hand-off views
+  and the full `signoff` run in both modes have not run; every check that needs them is listed in `signoff/pending`, with the
   trial figures where there are some. `make signoff` is written but has not yet run to its
   end.
 - The locked planned size (`cells = 104000`) is twice the requirements' estimate of about
