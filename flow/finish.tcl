@@ -4,8 +4,9 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 file mkdir $::env(FLOW_BUILD)/final
 
 # FILL
-# Filler cells only, since decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Filler cells only, since decap cells placed after routing can break spacing to the wires. Each
+# threshold voltage has its own implant, so the gap beside a cell takes a filler of its kind.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
