@@ -73,7 +73,11 @@ and 3,677, still led by M2 end-of-line keep-out (999) and M3 spacing (608)::
    Short                0    153      6    138      0     74      0      9
    eolKeepOut           0    999      0    263      0    233      0     18
 
-The fourth pass (23 minutes) left 249 markers and the fifth (7 minutes) 42. Detailed
+The fourth pass (23 minutes) left 249 markers, the fifth (7 minutes) 42 and the sixth
+none, after 3 h 19 min in all; check_antennas found no violation. Filling then stopped on
+DPL-0050 (no fillers for RVTN), since each threshold voltage has its own implant, and ran
+again with the fillers of all three. On the routed database the flow's estimate reads WNS
++17.0 ps at SS and hold +8.6 ps at FF. Detailed
 routing of this size at 8 threads is the longest stage by far, longer than everything
 before it together. The router writes its marker file only at its end, so where
 the markers lie was not read. The next run should write the markers every few passes

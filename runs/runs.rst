@@ -62,11 +62,11 @@ uncertainty, still on the flow's own parasitics.
      - 293.2 x 145.5
    * - route-1
      - ``5d92e79``
-     - global route (detailed routing running)
+     - detailed route, fill, GDS
      - 94,997 / 106,081 after global route
-     - +11.3
+     - +17.0 routed (+11.3 at global route)
      - 0
-     - +8.3
+     - +8.6 routed
      - 0 (23.8% of resources used)
-     - 31,021, 4,968, 3,677, 249 and 42 markers after passes 1 to 5
+     - 0 markers after six passes
      - 293.2 x 145.5, 57% after global route
