@@ -39,8 +39,8 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 | DRC markers of the router | 0 | 0 after six passes (3 h 19 min at 8 threads), 0 antenna violations | route-1 |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench` in the CI run on `1b7fd71` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
-| outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% after global route | route-1 |
-| SLVT share | at most 28% of cells | 15.70% of 106,081 cells | own check, route-1 after global route |
+| outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% in the final layout (own check) | route-1 |
+| SLVT share | at most 28% of cells | 15.70% of 106,081 cells | own check, route-1 final database |
 | idle, partial-load power at TT | at most 16%, 40% of full load | 14.5%, 24.4% (25.8 mW full load, cells only, placement parasitics) | own check, route-1 after global route |
 | scan shift | every chain flushes | 8 of 8 chains, 14,048 flops | own check, route-1 after global route |
 | reset, four-state | no control output unknown | passed | own check, route-1 after global route |
