@@ -89,3 +89,23 @@ that differs from ``signoff/pucch_det.toml`` only in ``files.odb``: structure an
 passed once the bridge's crossings and the ignored address bits were listed, equiv passed,
 gatesim passed 24 of 24 runs (1,208 s), and rtl passed (1,482 s) once the register arrays
 that synthesis reshapes were listed under ``[[retimed]]``.
+
+Sign-off
+--------
+
+``signoff run signoff/pucch_det.toml --record -j 7`` on the final database and GDS took
+59 minutes. Every check passed except two, which are open::
+
+   OPEN  slack   setup/func/SS: -0.018748 ns, lanes[0].u_lane/support_cell$_DFFE_PP_/QN to
+                 lanes[0].u_lane/coef_digit[0][10]$_SDFF_PN0_/D; 15 of 29442 endpoints miss
+                 hold/func/FF: -0.006037 ns, scan_in[5] to u_bridge/core_word_q[3]$_DFF_P_/SI
+   OPEN  electrical  slew/func/SS: 9 pins over; worst
+                 lanes[0].u_lane/tap_copies[2].u_tap_select/_16_/B 0.3537 ns (at most 0.32)
+
+The verdict was SIGNOFF FAIL only because the pending list still named checks that then
+passed, and it now holds the two open items. IR drop was 2.34%, DRC found no marker in the
+judged rules, LVS passed, clock latency was 337 ps and skew 93 ps. The flow's own estimate
+on the routed database had read +17.0 ps of setup slack, so extraction costs about 36 ps on
+the ``support_cell`` paths. The own checks on the final layout passed: scan shift on 8 of 8
+chains, the reset simulation, SLVT 15.70%, utilization 56.56%, and power at TT with the
+extracted SPEF of ``make views``, idle 15.6% and partial load 25.4% of the 26.9 mW full load.

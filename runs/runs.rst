@@ -62,11 +62,11 @@ uncertainty, still on the flow's own parasitics.
      - 293.2 x 145.5
    * - route-1
      - ``5d92e79``
-     - detailed route, fill, GDS
+     - GDS and full signoff
      - 94,997 / 106,081 after global route
-     - +17.0 routed (+11.3 at global route)
-     - 0
-     - +8.6 routed
+     - -18.7 extracted (+17.0 flow estimate)
+     - -97
+     - -6.0 at FF, extracted
      - 0 (23.8% of resources used)
-     - 0 markers after six passes
+     - 0 router markers; signoff DRC passes
      - 293.2 x 145.5, 57% after global route

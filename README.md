@@ -7,8 +7,8 @@ ping-pong banks of SRAM; two lanes rotate each RB by the conjugate base sequence
 12-point prime-factor IDFT, re-index by the cyclic-shift offset, suppress leakage between
 neighboring taps and sum tap energies over antennas; detection sums over the symbols of
 an occasion, estimates noise from the unused shifts and sends one 288-bit record per RB.
-It has nine SRAM macros and 94,997 synthesized cells (106,081 in the routed layout, taps
-and fill aside).
+It has nine SRAM macros and 94,988 synthesized cells by signoff's count (106,081 in the
+routed layout, taps and fill aside).
 
 ![routed pucch_det](doc/layout.png)
 
@@ -21,55 +21,57 @@ from the final database; fill cells are not drawn.
 
 ## Status
 
-The design is not signed off. Run route-1 of the frozen RTL went through the clock tree and
-detailed routing with no markers, and its final database, DEF, netlist and GDS are written
-(`make gds`). The full `signoff` run on it had not finished at this commit. The
-figures below are the flow's own (OpenROAD with its parasitic estimates), or from signoff
-checks run on the clock-tree database of route-1, or from the own checks run on the
-database and netlist of route-1 after global route, as the last column says.
+The design is not signed off. The full `signoff run signoff/pucch_det.toml --record` on the
+routed layout of run route-1 (frozen RTL `5d92e79`, flow of commit `d52f4c2`) passed every
+check but two, which stand in `signoff/pending`: extracted setup slack at SS is -18.7 ps on
+15 endpoints and hold at FF -6.0 ps on 3, and 9 pins exceed the 0.32 ns slew limit. That run
+still printed SIGNOFF FAIL, because the pending list of this commit's parent named checks
+that then passed; the list now holds only the open items. Figures: runs/signoff.csv.
 
 The RTL is frozen at commit `5d92e79` (see the plan, section RTL freeze), with the
 outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 
-| target | specification | measured | run |
+| target | specification | measured (route-1) | source |
 |---|---|---|---|
-| core clock at SS (setup) | 941 ps, WNS >= 0 | +17.0 ps on the routed database (flow's placement estimate; extracted figure from signoff pending) | route-1 |
-| hold at FF, uncertainty 8 ps | >= 0 | +8.6 ps on the routed database (flow's placement estimate) | route-1 |
-| global route overflow | none | 0 on every layer, 23.8% of resources | route-1 |
-| DRC markers of the router | 0 | 0 after six passes (3 h 19 min at 8 threads), 0 antenna violations | route-1 |
-| sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench` in the CI run on `1b7fd71` |
+| core clock at SS (setup) | 941 ps, WNS >= 0 | -18.7 ps, 15 of 29,442 endpoints | signoff `slack`, extracted |
+| hold at SS and FF, uncertainty 8 ps | >= 0 | -6.0 ps at FF, 3 endpoints (`scan_in[5]` into a scan input) | signoff `slack` |
+| slew | 0.32 ns | 9 pins over, worst 0.354 ns | signoff `electrical` |
+| clock tree | | latency 337 ps, skew 93 ps, port skew 34 ps | signoff `clocks` |
+| routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS pass (the kit's LVS traces metal only), no antenna rules in the kit | signoff |
+| static IR drop | 3% per rail | 2.34% (16.4 mV) | signoff `ir` |
+| sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench`, `goals` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
-| outline | 2:1, long side south, 53% with scan flops in | die 295.38 x 147.69 um, 52.9% at the floorplan, 56.6% in the final layout (own check) | route-1 |
-| SLVT share | at most 28% of cells | 15.70% of 106,081 cells | own check, route-1 final database |
-| idle, partial-load power at TT | at most 16%, 40% of full load | 14.5%, 24.4% (25.8 mW full load, cells only, placement parasitics) | own check, route-1 after global route |
-| scan shift | every chain flushes | 8 of 8 chains, 14,048 flops | own check, route-1 after global route |
-| reset, four-state | no control output unknown | passed | own check, route-1 after global route |
-| coverage | 90% of lines and branches | passed | signoff `coverage`, CI run on `1b7fd71` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `mutants`, runs/mutants-2.rst |
-| equivalence, RTL, structure, crossings, gate simulation | pass | passed | signoff on the clock-tree database of route-1 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas, extracted timing, power | clean, met | not run | |
+| outline | 2:1, long side south, 53% with scan flops in | 52.9% at the floorplan, 56.6% in the final layout | own check `utilization` |
+| SLVT share | at most 28% of cells | 15.70% of 106,081 cells | own check `slvt-share` |
+| idle, partial-load power at TT | at most 16%, 40% of full load | 15.6%, 25.4% (26.9 mW full load, cells only, extracted) | own check `power-windows` |
+| scan shift | every chain flushes | 8 of 8 chains, 14,048 flops | own check `scan-shift`, final netlist |
+| reset, four-state | no control output unknown | passed | own check `reset-sim`, final netlist |
+| equivalence, RTL, structure, crossings, gate simulation | pass | passed (rtl: 19 of 43,786 points on random cycles) | signoff |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | passed; 27 of 30, 19 of 20 | signoff |
+
+Signoff's power at its own corner and window is 67.8 mW, 40.8 mW of it the SRAMs at the
+specification's 1.5 mW each when enabled.
 
 ## Open items
 
-- The full `signoff` run in both modes on the routed layout of route-1 had not finished
-  at this commit, and the hand-off views were being written; every check that needs them is listed in `signoff/pending`, with the
-  trial figures where there are some. `make signoff` is written but has not yet run to its
-  end.
+- Setup at SS misses by 18.7 ps on the paths from each lane's `support_cell` through its
+  buffer tree into the coefficient multiplexers (the same fanout that the tap-index copies
+  removed for the index), hold at FF by 6.0 ps on a scan input, and 9 pins break the slew
+  limit at the tap-select copies. The next work is an ECO stage on the routed database
+  (repair with signoff's extracted parasitics, incremental routing), then a new full run.
 - The locked planned size (`cells = 104000`) is twice the requirements' estimate of about
   52,000 placed cells. The design has two lanes, as the lane-count rule asks, and
-  synthesizes to 94,997 cells; each lane's eight 18x12 products and four squares per
+  synthesizes to 94,988 cells; each lane's eight 18x12 products and four squares per
   cycle take about 29,000 cells. This stands as a pending row.
 - signoff's `rtl` check pairs registers by name, and synthesis reshapes the lane's and the
   IDFT's register arrays (inferred as memories), so 1,547 points failed until those arrays
   were listed under `[[retimed]]`. Their fan-out now rests on random cycles instead of a
   proof. Packed arrays in the RTL would remove the reshaping; that RTL change is the next
   one, with this report as its reason.
-- Idle power is 14.5% of full load against the 16% bar, a small margin. Of the 3.74 mW
-  idle figure, 2.43 mW is clock power, most of it in the ungated top of the tree and the 581
+- Idle power is 15.6% of full load against the 16% bar, a small margin. Of the 4.19 mW
+  idle figure, 2.88 mW is clock power, most of it in the ungated top of the tree and the 581
   flops on the ungated `clk`; about 179 of those are enable flops that hold with a mux,
-  although the plan puts every register group behind a clock gate. The figure has
-  placement parasitics, not extracted ones.
+  although the plan puts every register group behind a clock gate.
 - The hold repair after the tree inserted 5,717 buffers for a 10 ps margin, mostly on SRAM
   write-data pins (the SRAM models ask about 50 ps of hold) and scan inputs.
 - Mutants 9, 19, 25 and 91 survive: 19 and 91 have proofs, 9 a proof under the plan's
@@ -78,6 +80,13 @@ outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
 - The scan shift simulation is zero-delay, with a 20 ps clock-to-output on the flop models,
   and the reset simulation covers both resets from time zero only (scripts' reports).
 - The SDC sets no slew limit on clock paths, so no own clock-slew check is run.
+- signoff's DRC ran the deck on 90 of the die's 450 windows, and leaves out 39,651 markers
+  in 17 rules that stock blocks break too. The SRAM views are typical only, so paths and
+  power that touch them are estimates. The hand-off views (LEF, Liberty at SS and FF, SPEF,
+  SDC, netlist under `build/flow/views/`) are written by `make views` and not checked.
+- route-1 was run stage by stage with restarts (recorded in runs/route-1.rst); `make
+  signoff` has not yet run from a clean checkout in one go. Detailed routing alone took
+  3 h 19 min at 8 threads.
 
 ## Building and testing
 
