@@ -5,7 +5,7 @@ CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes early picture signoff signoff-run own-checks scan-shift reset-sim power-windows slvt-share utilization
+.PHONY: all test ci model-test cases check-cases lanes mutant-proofs early picture signoff signoff-run own-checks scan-shift reset-sim power-windows slvt-share utilization
 
 all: place
 
@@ -24,6 +24,11 @@ check-cases:
 
 lanes:
 	scripts/sim_lanes.sh
+
+# The survivors of the mutants check, proved equal to the design on their own units. About 25
+# minutes, so outside CI.
+mutant-proofs:
+	tb/mutants/prove.sh build/mutant_proofs
 
 test: model-test check-cases
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -64,8 +64,7 @@ Remaining survivors
 
 We found no way to show any of the four at the ports of ``pucch_det``. Signoff's own
 prover works on the whole design and did not decide them, so we checked each one on its
-own unit. The harnesses are outside the repository, under ``build/mutants2/formal`` and
-``build/mutants2/m25``.
+own unit. The harnesses are kept in ``tb/mutants`` (section Proof harnesses).
 
 - 9: the clock gate of the cell-1 cleared bits runs on the inverted clock, so the bits take
   the same inputs half a cycle early. The early value is seen only by a lane update of the
@@ -99,6 +98,81 @@ Mutant 101 of mutants-1 (the lane's ``rst_q`` ignored by ``enable_result_q``) is
 drawn, because the lane's enable flops moved into ``pucch_keep_reg`` instances. The reason
 given in mutants-1 applies to the same change in ``u_enable_result`` but was not checked
 again.
+
+Proof harnesses
+---------------
+
+The four checks and a control for each are kept in ``tb/mutants`` and run by
+``tb/mutants/prove.sh`` with an optional build folder (``build/mutant_proofs`` by default),
+four jobs at a time. The good unit is read with ``read_slang`` from ``rtl/``. Each mutant is
+written into the build folder by a sed line (9) or a patch (19, 91) of the committed RTL,
+and the run stops unless the edited file differs from the original by exactly the lines of
+the edit. The script fails on a proof that does not pass, a control that does not fail, a
+missing tool, a log it cannot read and a time-out. The time-outs are 2,400 s for 9 and
+3,600 s, 1,800 s and 2,400 s for 91 at 1, 2 and 3 lanes.
+
+The harnesses differ from the first ones in three ways:
+
+- The memory macros of ``pucch_profile`` are cut by ``expose -evert`` on an empty model of
+  the macro, so the unit is read unchanged. The miter compares the macro pins as before.
+- 19 is an equivalence of the whole ``pucch_idft12`` (``equiv_simple`` and
+  ``equiv_induct``) against a copy in which only the ``saturate`` call for ``twice_x1_im``
+  flips bit 7 of its value, and only in the ``value < -22'sd131072`` test. The edit is in
+  the module, so both lanes carry it. The clock gates are latches on a global clock
+  (``clk2fflogic``).
+- The controls of 9 and 91 are bounded checks with ``abc bmc3`` to 30 and 40 steps. The
+  control of 91 runs at 2 lanes.
+
+A full run from the repository passed all ten checks in 1,247 s on a machine shared with
+other jobs::
+
+   ok    m9            proven                                              665 s
+   ok    m19           5507 equivalences proven                             19 s
+   ok    m91_lanes1    proven                                             1247 s
+   MUTANT PROOFS PASS: 10 checks
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first harnesses
+     - ``tb/mutants``
+   * - 9
+     - proven, 673 s
+     - proven, 665 s
+   * - 9 without the lane spacing
+     - fails at step 9
+     - fails at step 9, 14 s
+   * - 19
+     - comparator line proven
+     - 5,507 equivalences proven, 19 s
+   * - 19 with bit 17 flipped
+     - fails
+     - 18 of 5,507 unproven, 34 s
+   * - 25 (model)
+     - no difference in 436,207,616 cases
+     - no difference in 436,207,616 cases, 149 s
+   * - 25 with bit 19 flipped
+     - differs in 197,131,116
+     - differs in 197,131,116, 191 s
+   * - 91 at 1 lane
+     - proven, 1,025 s
+     - proven, 1,247 s
+   * - 91 at 2 lanes
+     - proven, 383 s
+     - proven, 882 s
+   * - 91 at 3 lanes
+     - proven, 597 s
+     - proven, 920 s
+   * - 91 without the hold feedback
+     - fails at step 23
+     - fails at step 23, 13 s
+
+The 91 proofs took up to 2.3 times as long as before. A trial of the same harness at 2
+lanes at a lower machine load took 472 s, so we put the spread down to load, but the
+2-lane proof used half its time-out in this run. Every sby proof starts both copies from
+the all-zero state, and ``equiv_induct`` assumes that the two copies start equal. 25 is
+still an exhaustive check of a C model of the tree, which does not read the RTL.
 
 Not checked
 -----------

@@ -75,8 +75,9 @@ specification's 1.5 mW each when enabled.
 - The hold repair after the tree inserted 5,717 buffers for a 10 ps margin, mostly on SRAM
   write-data pins (the SRAM models ask about 50 ps of hold) and scan inputs.
 - Mutants 9, 19, 25 and 91 survive: 19 and 91 have proofs, 9 a proof under the plan's
-  lane spacing, and 25 an exhaustive check of a C model (runs/mutants-2.rst). The proof
-  harnesses were not kept in the repository.
+  lane spacing, and 25 an exhaustive check of a C model (runs/mutants-2.rst). signoff still
+  counts them as survivors. `make mutant-proofs` reruns the four checks and a failing control
+  for each (tb/mutants, about 25 minutes, outside CI).
 - The scan shift simulation is zero-delay, with a 20 ps clock-to-output on the flop models,
   and the reset simulation covers both resets from time zero only (scripts' reports).
 - The SDC sets no slew limit on clock paths, so no own clock-slew check is run.
