@@ -638,6 +638,25 @@ hold are repaired at both corners, hold with a margin of 10 ps. The SRAM models 
 about 50 ps of hold on every input, which takes several hold buffers per write-data
 pin.
 
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and the clock tree on M4 to M7, below the M8 and M9 grid.
+Global routing reduces every layer's capacity by a quarter. Timing is repaired again on
+global-route parasitics, and detailed routing runs with a pinned seed and thread count,
+so that a run repeats exactly.
+
+The flow's parasitics read setup on the routed layout about 35 ps better than the
+extracted ones, so an ECO stage follows. The routed database is extracted with OpenRCX
+(the platform's rule file and via resistances) in a session of its own, because the
+extraction reorders the wires of the database that it runs on, and the router then takes
+its own clean wiring for about 1.5 million markers. The ECO reads those parasitics at both
+corners and repairs slew with a 5% margin, setup with 10 ps and hold at FF with 5 ps. The
+nets that the repair creates carry no parasitics, which the margins cover. Only new and
+resized cells may move in legalization. Their nets lose their wires, and the other nets
+lose their guides, so that the router keeps their wiring as it is and routes only the
+repaired nets.
+
 RTL freeze
 ----------
 

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/route.odb
+set stage_input $::env(FLOW_BUILD)/eco_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 file mkdir $::env(FLOW_BUILD)/final
 

@@ -10,11 +10,7 @@ FLOW_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open
 FLOW_STAGE = env FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) PROJECT_ROOT=$(CURDIR) \
   $(OPENROAD) -no_init -exit
 
-# The platform overwrites DONT_USE_CELLS, so it is given on make's command line. Scan flops and clock
-# gates are allowed, and DFFHQx4 is barred because it has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
-
-.PHONY: synth floorplan place cts grt route final gds views flow-ci flow-check FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views flow-ci flow-check FORCE
 
 synth: $(FLOW_DIR)/synth/1_synth.v
 floorplan: $(FLOW_DIR)/scan.odb
@@ -22,6 +18,7 @@ place: $(FLOW_DIR)/detail_place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco_route.odb
 final: $(FLOW_DIR)/final/final.odb
 gds: $(FLOW_DIR)/final/final.gds
 views: $(FLOW_DIR)/views/pucch_det_slow.lib $(FLOW_DIR)/views/pucch_det_fast.lib
@@ -36,7 +33,7 @@ $(FLOW_DIR)/$(1).stamp: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/flow.mk,yosys -V; $(OPENROAD) -version))
+$(eval $(call flow_stamp,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/config.mk flow/synth.mk,yosys -V; $(OPENROAD) -version))
 $(eval $(call flow_stamp,floorplan,$(FLOW_DIR)/synth.stamp flow/load.tcl constraints/func.sdc flow/floorplan.tcl,true))
 $(eval $(call flow_stamp,pdn,$(FLOW_DIR)/floorplan.stamp flow/pdn.tcl,true))
 $(eval $(call flow_stamp,tap,$(FLOW_DIR)/pdn.stamp flow/tap.tcl,true))
@@ -49,19 +46,16 @@ $(eval $(call flow_stamp,tree,$(FLOW_DIR)/detail_place.stamp flow/cts.tcl,true))
 $(eval $(call flow_stamp,cts,$(FLOW_DIR)/tree.stamp flow/cts_repair.tcl,true))
 $(eval $(call flow_stamp,grt,$(FLOW_DIR)/cts.stamp flow/grt.tcl,true))
 $(eval $(call flow_stamp,route,$(FLOW_DIR)/grt.stamp flow/drt.tcl,true))
-$(eval $(call flow_stamp,finish,$(FLOW_DIR)/route.stamp flow/finish.tcl,true))
+$(eval $(call flow_stamp,route_extract,$(FLOW_DIR)/route.stamp flow/route_extract.tcl flow/extract.tcl,true))
+$(eval $(call flow_stamp,eco,$(FLOW_DIR)/route_extract.stamp flow/eco.tcl,true))
+$(eval $(call flow_stamp,eco_route,$(FLOW_DIR)/eco.stamp flow/eco_route.tcl flow/extract.tcl,true))
+$(eval $(call flow_stamp,finish,$(FLOW_DIR)/eco_route.stamp flow/finish.tcl,true))
 $(eval $(call flow_stamp,views,$(FLOW_DIR)/finish.stamp flow/views.tcl,true))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/finish.stamp flow/flow.mk,klayout -v))
 
 # SYNTHESIS
-# ORFS runs in a make of its own, so that no setting of this one leaks in, and writes under the build folder.
-$(FLOW_DIR)/synth/1_synth.v: $(FLOW_DIR)/synth.stamp
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(abspath $(FLOW_DESIGN)) \
-	  WORK_HOME=$(FLOW_DIR)/synth NUM_CORES=$(FLOW_THREADS) "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
-	  do-yosys-canonicalize do-yosys > $(FLOW_DIR)/logs/synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
-	cp $(FLOW_DIR)/synth/results/asap7/pucch_det/base/1_2_yosys.v $@
-	grep -A1 "Chip area for top module" $(FLOW_DIR)/synth/reports/asap7/pucch_det/base/synth_stat.txt
+# The synthesis rule has a file of its own, so that its stamp follows only what synthesis reads.
+include flow/synth.mk
 
 # PHYSICAL STAGES
 # Each stage reads the database before it and writes its own, with its log beside the stamps.
@@ -89,7 +83,13 @@ $(eval $(call flow_stage,grt,$(FLOW_DIR)/cts.odb))
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp $(FLOW_DIR)/grt.odb
 	$(FLOW_STAGE) flow/drt.tcl > $(FLOW_DIR)/logs/route.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/route.log; exit 1; }
 
-$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/finish.stamp $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.stamp $(FLOW_DIR)/route.odb
+	$(FLOW_STAGE) flow/route_extract.tcl > $(FLOW_DIR)/logs/route_extract.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/route_extract.log; exit 1; }
+
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef))
+$(eval $(call flow_stage,eco_route,$(FLOW_DIR)/eco.odb))
+
+$(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/finish.stamp $(FLOW_DIR)/eco_route.odb
 	$(FLOW_STAGE) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/finish.log; exit 1; }
 
 # GDS

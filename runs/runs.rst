@@ -70,3 +70,13 @@ uncertainty, still on the flow's own parasitics.
      - 0 (23.8% of resources used)
      - 0 router markers; signoff DRC passes
      - 293.2 x 145.5, 57% after global route
+   * - eco-1
+     - ``5d92e79``
+     - incremental detailed route (running at this commit)
+     - 94,997 / 106,114
+     - +10.7 repair estimate on extracted parasitics
+     - 0 estimate
+     - +5.2 at FF, estimate
+     - 0 (60 nets rerouted)
+     - 2,658 router markers after the first iteration
+     - 293.2 x 145.5

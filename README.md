@@ -25,8 +25,9 @@ The design is not signed off. The full `signoff run signoff/pucch_det.toml --rec
 routed layout of run route-1 (frozen RTL `5d92e79`, flow of commit `d52f4c2`) passed every
 check but two, which stand in `signoff/pending`: extracted setup slack at SS is -18.7 ps on
 15 endpoints and hold at FF -6.0 ps on 3, and 9 pins exceed the 0.32 ns slew limit. That run
-still printed SIGNOFF FAIL, because the pending list of this commit's parent named checks
-that then passed; the list now holds only the open items. Figures: runs/signoff.csv.
+printed SIGNOFF FAIL, because the pending list of the commit before `d7ecdbb` named checks
+that then passed. Figures: runs/signoff.csv. The timing ECO on that layout (run eco-1) has
+not yet given a routed database, so the table still shows route-1.
 
 The RTL is frozen at commit `5d92e79` (see the plan, section RTL freeze), with the
 outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
@@ -55,10 +56,13 @@ specification's 1.5 mW each when enabled.
 ## Open items
 
 - Setup at SS misses by 18.7 ps on the paths from each lane's `support_cell` through its
-  buffer tree into the coefficient multiplexers (the same fanout that the tap-index copies
-  removed for the index), hold at FF by 6.0 ps on a scan input, and 9 pins break the slew
-  limit at the tap-select copies. The next work is an ECO stage on the routed database
-  (repair with signoff's extracted parasitics, incremental routing), then a new full run.
+  buffer tree into the coefficient multiplexers, hold at FF by 6.0 ps on a scan input, and
+  9 pins break the slew limit at the tap-select copies (route-1, signoff). The ECO stages
+  (`flow/route_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) repair them on the routed
+  database with extracted parasitics: run eco-1 resized 23 cells (20 of them threshold
+  swaps) and added 33 buffers, and reached an estimated +10.7 ps of setup and +5.2 ps of
+  hold. Its incremental detailed routing was still running when this commit was made (see
+  runs/eco-1.rst), so no layout of eco-1 has been signed off and the figures above stand.
 - The locked planned size (`cells = 104000`) is twice the requirements' estimate of about
   52,000 placed cells. The design has two lanes, as the lane-count rule asks, and
   synthesizes to 94,988 cells; each lane's eight 18x12 products and four squares per
@@ -87,7 +91,8 @@ specification's 1.5 mW each when enabled.
   SDC, netlist under `build/flow/views/`) are written by `make views` and not checked.
 - route-1 was run stage by stage with restarts (recorded in runs/route-1.rst); `make
   signoff` has not yet run from a clean checkout in one go. Detailed routing alone took
-  3 h 19 min at 8 threads.
+  3 h 19 min at 8 threads. A rerun of synthesis on this machine gave a netlist identical
+  to route-1's byte for byte.
 
 ## Building and testing
 
@@ -101,11 +106,14 @@ with pytest.
 | `make test` | model tests, a check that the committed cases are what the model writes, and `signoff run signoff/pucch_det.toml --only lock,design,bench,coverage,mutants` |
 | `make ci` | `make test`, then synthesis through global placement and chain stitching with the flow's own checks (`make flow-ci`), the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, grid, taps, scan swap, global placement, stitching, repair, detailed placement under `build/flow/` |
-| `make gds views` | clock tree, repair, global and detailed routing, fill, the final database, DEF, netlist and GDS, and the hand-off views (LEF, Liberty at SS and FF, SPEF, SDC) under `build/flow/final/` and `build/flow/views/` |
+| `make route` | clock tree, repair, global and detailed routing |
+| `make eco` | extraction of the routed layout, the timing ECO on it and its incremental routing |
+| `make gds views` | all of the above, fill, the final database, DEF, netlist and GDS, and the hand-off views (LEF, Liberty at SS and FF, SPEF, SDC) under `build/flow/final/` and `build/flow/views/` |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/pucch_det.toml --record` and the own checks; a failing check does not stop the others |
 | `make own-checks` | scan shift through every chain, four-state reset simulation (Icarus), power in the three workload windows at TT, SLVT share, utilization, all on the final layout |
 | `make picture` | the layout picture from the final database |
 | `make lanes` | elaborates and runs part of the bench at 1 and 3 lanes |
+| `make mutant-proofs` | the proofs and controls of the four surviving mutants (`tb/mutants/`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The test command of the landing checks is `make ci` (`.ci/run` installs pytest and runs
@@ -116,7 +124,7 @@ it). Stages are redone when the content of their inputs changes.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench, the SRAM simulation models, and the gate-level benches of the own checks (`tb/gate/`) |
+| `tb/` | testbench, the SRAM simulation models, the gate-level benches of the own checks (`tb/gate/`) and the mutant proofs (`tb/mutants/`) |
 | `model/` | bit-exact reference model, its tests, and the case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
