@@ -85,7 +85,6 @@ Not done
 - Detailed routing was still in its later iterations at this commit, so no eco-1 layout,
   GDS, views or signoff run exist yet. The estimates above see no parasitics on the 33 new
   nets.
-- The stage's stamp of this run was written from an earlier copy of ``flow/eco_route.tcl``
-  than the one that ran; a later ``make`` reruns the routing.
 - The ``[frozen]`` check, which would show that the ECO changed only sizes and buffers, has
-  not been run.
+  not been run. A trial on the repaired database was stopped after four minutes, because
+  it and the router together left under 5 GB of memory free.
