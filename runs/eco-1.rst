@@ -58,7 +58,17 @@ markers::
    [INFO DRT-0267] cpu time = 05:01:14, elapsed time = 00:40:09, memory = 35094.70 (MB), peak = 37576.32 (MB)
 
 About 705 of them were counted before the second attempt began, so the router appears to
-keep the markers of the stopped attempt.
+keep the markers of the stopped attempt. The second iteration took another 46 minutes and
+left 1,604::
+
+   [INFO DRT-0199]   Number of violations = 1604.
+   [INFO DRT-0267] cpu time = 05:43:03, elapsed time = 00:45:49, memory = 36503.47 (MB), peak = 38727.50 (MB)
+
+Each iteration visits most of the die, so the incremental route costs about as much per
+iteration as the first full route did (57 and 60 minutes). We have not found out why 135
+rerouted nets leave markers spread that widely. A likely cause is the nets that keep their
+wires without guides, whose shapes the router may rip up near a marker and then cannot
+route along a guide.
 
 .. list-table::
    :header-rows: 1

@@ -78,5 +78,5 @@ uncertainty, still on the flow's own parasitics.
      - 0 estimate
      - +5.2 at FF, estimate
      - 0 (60 nets rerouted)
-     - 2,658 router markers after the first iteration
+     - 1,604 router markers after two iterations
      - 293.2 x 145.5

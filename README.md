@@ -61,8 +61,9 @@ specification's 1.5 mW each when enabled.
   (`flow/route_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) repair them on the routed
   database with extracted parasitics: run eco-1 resized 23 cells (20 of them threshold
   swaps) and added 33 buffers, and reached an estimated +10.7 ps of setup and +5.2 ps of
-  hold. Its incremental detailed routing was still running when this commit was made (see
-  runs/eco-1.rst), so no layout of eco-1 has been signed off and the figures above stand.
+  hold. Its incremental detailed routing was still running when this commit was made, with
+  1,604 markers after two iterations of about 45 minutes each (runs/eco-1.rst), so no
+  layout of eco-1 has been signed off and the figures above stand.
 - The locked planned size (`cells = 104000`) is twice the requirements' estimate of about
   52,000 placed cells. The design has two lanes, as the lane-count rule asks, and
   synthesizes to 94,988 cells; each lane's eight 18x12 products and four squares per
