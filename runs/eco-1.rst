@@ -64,11 +64,20 @@ left 1,604::
    [INFO DRT-0199]   Number of violations = 1604.
    [INFO DRT-0267] cpu time = 05:43:03, elapsed time = 00:45:49, memory = 36503.47 (MB), peak = 38727.50 (MB)
 
-Each iteration visits most of the die, so the incremental route costs about as much per
+The router then stalled in its repair iterations, and the run was stopped at the start of the
+sixth::
+
+   [INFO DRT-0199]   Number of violations = 1577.    (iteration 2, 18 min)
+   [INFO DRT-0199]   Number of violations = 1566.    (iteration 3, 16 min)
+   [INFO DRT-0199]   Number of violations = 1563.    (iteration 4, 16 min)
+
+The first two iterations visit most of the die, so the incremental route costs about as much per
 iteration as the first full route did (57 and 60 minutes). We have not found out why 135
 rerouted nets leave markers spread that widely. A likely cause is the nets that keep their
 wires without guides, whose shapes the router may rip up near a marker and then cannot
-route along a guide.
+route along a guide, which would also explain markers that no iteration removes. The
+1.5 million markers of the first attempt came from the in-session extraction, so the next
+attempt keeps every guide; a full route of every net from its guides is the fallback.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +101,8 @@ route along a guide.
 Not done
 --------
 
-- Detailed routing was still in its later iterations at this commit, so no eco-1 layout,
-  GDS, views or signoff run exist yet. The estimates above see no parasitics on the 33 new
+- Detailed routing did not converge and was stopped, so no eco-1 layout, GDS, views or
+  signoff run exist. The estimates above see no parasitics on the 33 new
   nets.
 - The ``[frozen]`` check, which would show that the ECO changed only sizes and buffers, has
   not been run. A trial on the repaired database was stopped after four minutes, because

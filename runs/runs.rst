@@ -72,11 +72,11 @@ uncertainty, still on the flow's own parasitics.
      - 293.2 x 145.5, 57% after global route
    * - eco-1
      - ``5d92e79``
-     - incremental detailed route (running at this commit)
+     - incremental detailed route, stopped (not converging)
      - 94,997 / 106,114
      - +10.7 repair estimate on extracted parasitics
      - 0 estimate
      - +5.2 at FF, estimate
      - 0 (60 nets rerouted)
-     - 1,604 router markers after two iterations
+     - 1,563 router markers after five iterations
      - 293.2 x 145.5

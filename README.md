@@ -27,7 +27,7 @@ check but two, which stand in `signoff/pending`: extracted setup slack at SS is 
 15 endpoints and hold at FF -6.0 ps on 3, and 9 pins exceed the 0.32 ns slew limit. That run
 printed SIGNOFF FAIL, because the pending list of the commit before `d7ecdbb` named checks
 that then passed. Figures: runs/signoff.csv. The timing ECO on that layout (run eco-1) has
-not yet given a routed database, so the table still shows route-1.
+not given a routed database, so the table still shows route-1.
 
 The RTL is frozen at commit `5d92e79` (see the plan, section RTL freeze), with the
 outline: die 295.38 x 147.69 um (43,625 um2), core 293.22 x 145.53 um.
@@ -61,9 +61,9 @@ specification's 1.5 mW each when enabled.
   (`flow/route_extract.tcl`, `flow/eco.tcl`, `flow/eco_route.tcl`) repair them on the routed
   database with extracted parasitics: run eco-1 resized 23 cells (20 of them threshold
   swaps) and added 33 buffers, and reached an estimated +10.7 ps of setup and +5.2 ps of
-  hold. Its incremental detailed routing was still running when this commit was made, with
-  1,604 markers after two iterations of about 45 minutes each (runs/eco-1.rst), so no
-  layout of eco-1 has been signed off and the figures above stand.
+  hold. Its incremental detailed routing stalled at about 1,563 markers after five
+  iterations (2 h 25 min) and was stopped (runs/eco-1.rst), so no layout of eco-1 exists
+  and the figures above stand. The next attempt keeps the guides of every net.
 - The locked planned size (`cells = 104000`) is twice the requirements' estimate of about
   52,000 placed cells. The design has two lanes, as the lane-count rule asks, and
   synthesizes to 94,988 cells; each lane's eight 18x12 products and four squares per
