@@ -5,7 +5,7 @@ CONFIG = signoff/pucch_det.toml
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test cases check-cases lanes mutant-proofs early picture signoff signoff-run own-checks scan-shift reset-sim power-windows slvt-share utilization
+.PHONY: all test ci model-test cases check-cases lanes mutant-proofs early picture signoff signoff-run own-checks scan-shift reset-sim power-windows slvt-share utilization views-check
 
 all: place
 
@@ -63,7 +63,7 @@ FINAL_NETLIST ?= $(FLOW_DIR)/final/final.v
 FINAL_SPEF ?= $(FLOW_DIR)/views/pucch_det.spef
 POWER_REQUIRE_SPEF ?= 1
 
-own-checks: scan-shift reset-sim power-windows slvt-share utilization
+own-checks: scan-shift reset-sim power-windows slvt-share utilization views-check
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST)
@@ -80,3 +80,6 @@ slvt-share:
 
 utilization:
 	UTIL_DB=$(FINAL_DB) UTIL_FLOORPLAN_DB=$(FLOW_DIR)/scan.odb $(OPENROAD) -no_init -exit scripts/utilization.tcl
+
+views-check:
+	$(PYTHON) scripts/check_views.py --views $(FLOW_DIR)/views --def $(FLOW_DIR)/final/final.def

@@ -1,52 +1,53 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_BUILD)/eco.odb
+# A retry starts from the database that the attempt before it wrote (see DETAILED ROUTE).
+set stage_input [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "$::env(FLOW_BUILD)/eco.odb"}]
 source $::env(PROJECT_ROOT)/flow/load.tcl
 file mkdir $::env(FLOW_BUILD)/reports
 
 # GUIDES
-# The router assigns tracks on every guide, also on those of nets that keep their wires, so
-# nets that keep their wires lose their guides and only the repaired nets are routed. Their
-# guides are kept aside for a net that must be routed again below.
+# Every net keeps its guides from the incremental global route. Nets that keep their wires need
+# them too: without a guide the router cannot move a kept wire, and a run that took them away
+# stalled at 1,563 markers between kept wires and new ones (run eco-1).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
-set kept_guides [dict create]
+set unguided 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  if {[$net isSpecial] || [$net getTermCount] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
   }
-  dict set kept_guides [$net getName] $guides
-  $net clearGuides
 }
-puts "ECO nets kept as routed [dict size $kept_guides]"
+if {$unguided > 0} {
+  error "$unguided signal nets have no routing guides"
+}
 
 # DETAILED ROUTE
 # The router can stop (DRT-1231) on a pin of a kept net that has no access point. That net then
-# loses its wires, gets its guides back and is routed with the others in the next attempt.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -or_seed 42 -droute_end_iter 64 \
-      -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
-    error "detailed route failed in attempt $attempt: $message"
+# loses its wires, the database is written for a retry, and the stage exits with status 3. The
+# retry runs in a new session, since a second detailed_route in the same one kept the markers of
+# the stopped attempt and stalled (run eco-1).
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -or_seed 42 -droute_end_iter 64 \
+    -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+    error "detailed route failed: $message"
   }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  if {![dict exists $kept_guides [$net getName]]} {
-    error "detailed route stopped at $inst_name/$pin_name, whose net is routed already"
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
-  puts "ECO attempt $attempt stopped at $inst_name/$pin_name, net [$net getName] is routed again"
+  set net [[$inst findITerm $pin_name] getNet]
+  if {[$net getWire] eq "NULL"} {
+    error "detailed route stopped at $inst_name/$pin_name, whose net has no wires left"
+  }
   odb::dbWire_destroy [$net getWire]
-  foreach item [dict get $kept_guides [$net getName]] {
-    lassign $item layer via_layer x_min y_min x_max y_max congested
-    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
-  }
-  dict unset kept_guides [$net getName]
+  write_db $::env(FLOW_BUILD)/eco_route_retry.odb
+  puts "ECO retry: detailed route stopped at $inst_name/$pin_name, net [$net getName] loses its wires"
+  exit 3
 }
 check_antennas
 global_connect

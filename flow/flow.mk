@@ -87,7 +87,17 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route_extract.stamp $(FLOW_DIR)/route.odb
 	$(FLOW_STAGE) flow/route_extract.tcl > $(FLOW_DIR)/logs/route_extract.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/route_extract.log; exit 1; }
 
 $(eval $(call flow_stage,eco,$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef))
-$(eval $(call flow_stage,eco_route,$(FLOW_DIR)/eco.odb))
+# A detailed route that stops on a pin without access point (DRT-1231) exits with status 3 after
+# writing the database for a retry, which starts in a new session.
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_route.stamp $(FLOW_DIR)/eco.odb
+	rm -f $(FLOW_DIR)/eco_route_retry.odb $(FLOW_DIR)/logs/eco_route.log
+	input=$(FLOW_DIR)/eco.odb; for attempt in 1 2 3 4 5 6; do \
+	  echo "ECO_ROUTE attempt $$attempt from $$input" >> $(FLOW_DIR)/logs/eco_route.log; \
+	  ECO_ROUTE_INPUT=$$input $(FLOW_STAGE) flow/eco_route.tcl >> $(FLOW_DIR)/logs/eco_route.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	  mv -f $(FLOW_DIR)/eco_route_retry.odb $(FLOW_DIR)/eco_route_input.odb; input=$(FLOW_DIR)/eco_route_input.odb; \
+	done; \
+	[ $$status -eq 0 ] || { rm -f $@; tail -30 $(FLOW_DIR)/logs/eco_route.log; exit 1; }
 
 $(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/finish.stamp $(FLOW_DIR)/eco_route.odb
 	$(FLOW_STAGE) flow/finish.tcl > $(FLOW_DIR)/logs/finish.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/finish.log; exit 1; }

@@ -9,7 +9,8 @@ file mkdir $views
 set_drive 0 [all_inputs]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
+# The same extraction as the ECO's, with the cuts' resistances from the platform's RC file.
+source $::env(PROJECT_ROOT)/flow/extract.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
