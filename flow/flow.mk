@@ -21,7 +21,7 @@ route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco_route.odb
 final: $(FLOW_DIR)/final/final.odb
 gds: $(FLOW_DIR)/final/final.gds
-views: $(FLOW_DIR)/views/pucch_det_slow.lib $(FLOW_DIR)/views/pucch_det_fast.lib
+views: $(FLOW_DIR)/views/pucch_det_slow.lib $(FLOW_DIR)/views/pucch_det_fast.lib $(FLOW_DIR)/views/pucch_det.sdc
 
 # STAMPS
 # A stage runs again when the content of its inputs changes. Its stamp holds a hash of its own inputs
@@ -50,7 +50,7 @@ $(eval $(call flow_stamp,route_extract,$(FLOW_DIR)/route.stamp flow/route_extrac
 $(eval $(call flow_stamp,eco,$(FLOW_DIR)/route_extract.stamp flow/eco.tcl,true))
 $(eval $(call flow_stamp,eco_route,$(FLOW_DIR)/eco.stamp flow/eco_route.tcl flow/extract.tcl,true))
 $(eval $(call flow_stamp,finish,$(FLOW_DIR)/eco_route.stamp flow/finish.tcl,true))
-$(eval $(call flow_stamp,views,$(FLOW_DIR)/finish.stamp flow/views.tcl,true))
+$(eval $(call flow_stamp,views,$(FLOW_DIR)/finish.stamp flow/views.tcl flow/views_sdc.tcl,true))
 $(eval $(call flow_stamp,gds,$(FLOW_DIR)/finish.stamp flow/flow.mk,klayout -v))
 
 # SYNTHESIS
@@ -134,6 +134,21 @@ flow-check: $(FLOW_CHECK_DB)
 	$(FLOW_CHECK)
 
 # VIEWS
-# Each corner's timing view comes from a session with that corner alone.
-$(FLOW_DIR)/views/pucch_det_%.lib: $(FLOW_DIR)/views.stamp $(FLOW_DIR)/final/final.odb
-	FLOW_CORNERS=$* $(FLOW_STAGE) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+# Each corner's timing model comes from a session with that corner alone, on the SDC without its
+# driving cell. The slow session also writes the abstract, netlist and parasitics, and the SDC view
+# comes from a session with the whole SDC.
+FLOW_VIEWS = $(FLOW_DIR)/views
+$(FLOW_VIEWS)/model.sdc: $(FLOW_DIR)/views.stamp constraints/func.sdc
+	mkdir -p $(FLOW_VIEWS)
+	sed '/^set_driving_cell /d' constraints/func.sdc > $@
+	test "$$(grep -c '^set_driving_cell ' constraints/func.sdc)" = 1 && ! grep -q driving_cell $@ || { rm -f $@; echo "constraints/func.sdc: expected one set_driving_cell line"; exit 1; }
+
+$(FLOW_VIEWS)/pucch_det_slow.raw.lib $(FLOW_VIEWS)/pucch_det_fast.raw.lib: $(FLOW_VIEWS)/pucch_det_%.raw.lib: $(FLOW_DIR)/views.stamp $(FLOW_DIR)/final/final.odb $(FLOW_VIEWS)/model.sdc
+	FLOW_CORNERS=$* FLOW_SDC=$(FLOW_VIEWS)/model.sdc $(FLOW_STAGE) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+
+$(FLOW_VIEWS)/pucch_det.sdc: $(FLOW_DIR)/views.stamp $(FLOW_DIR)/final/final.odb
+	$(FLOW_STAGE) flow/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/logs/views_sdc.log; exit 1; }
+
+# The abstract that sets the views' area comes from the slow session.
+$(FLOW_VIEWS)/pucch_det_slow.lib $(FLOW_VIEWS)/pucch_det_fast.lib: $(FLOW_VIEWS)/pucch_det_%.lib: $(FLOW_VIEWS)/pucch_det_%.raw.lib $(FLOW_VIEWS)/pucch_det_slow.raw.lib scripts/liberty_view.py
+	$(PYTHON) scripts/liberty_view.py $< --lef $(FLOW_VIEWS)/pucch_det.lef --output $@ || { rm -f $@; exit 1; }

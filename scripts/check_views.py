@@ -17,6 +17,9 @@ HOLD_TYPES = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"
 EDGE_TYPES = {"rising_edge", "falling_edge"}
 CLOCK_TREE_TYPES = {"min_clock_tree_path", "max_clock_tree_path"}
 DELAY_TABLES = ("cell_rise", "cell_fall")
+POWER_TYPES = {"primary_power", "backup_power", "internal_power"}
+GROUND_TYPES = {"primary_ground", "backup_ground", "internal_ground"}
+CASE_PORTS = ("scan_en", "scan_mode")
 
 
 class Failure(Exception):
@@ -522,8 +525,11 @@ class Liberty:
 
     def read_pins(self):
         self.bits = {}
-        self.power_pins = {group.arguments[0]: group.attributes.get("pg_type")
-                           for group in self.cell.children("pg_pin")}
+        self.power_pins = {}
+        for group in self.cell.children("pg_pin"):
+            if len(group.arguments) != 1 or group.arguments[0] in self.power_pins:
+                raise Failure(f"Liberty line {group.line}: pg_pin name not parsed or given twice")
+            self.power_pins[group.arguments[0]] = group.attributes
         self.bus_widths = {}
         types = {group.arguments[0]: group for group in self.library.children("type")}
         for pin in self.cell.children("pin"):
@@ -584,7 +590,8 @@ class Liberty:
         if name in self.bits:
             raise Failure(f"Liberty pin {name} is defined twice")
         self.bits[name] = {"direction": attributes.get("direction"), "clock": attributes.get("clock") == "true",
-                           "arcs": arcs}
+                           "power": attributes.get("related_power_pin"),
+                           "ground": attributes.get("related_ground_pin"), "arcs": arcs}
 
     def signal_bits(self):
         return {name: bit["direction"] for name, bit in self.bits.items()}
@@ -599,6 +606,19 @@ SDC_PORTS = re.compile(r"\[get_ports\s+(?:\{([^}]*)\}|(\S+?))\]")
 SDC_PINS = re.compile(r"\[get_pins\s+(?:\{([^}]*)\}|(\S+?))\]")
 
 
+def sdc_lines(path):
+    # Continued lines are joined and keep the number of their first line.
+    with open_text(path) as stream:
+        lines = stream.read().split("\n")
+    joined = []
+    for number, line in enumerate(lines, 1):
+        if joined and joined[-1][1].endswith("\\"):
+            joined[-1] = (joined[-1][0], joined[-1][1][:-1] + " " + line)
+        else:
+            joined.append((number, line))
+    return joined
+
+
 def port_names(text):
     return [name for braced, bare in SDC_PORTS.findall(text) for name in (braced or bare).split()]
 
@@ -607,15 +627,19 @@ class Sdc:
     def __init__(self, path):
         self.design = None
         self.clocks = {}
+        self.periods = {}
         self.port_clocks = {}
         self.constants = set()
+        self.case_values = {}
+        self.drives = []
+        self.unparsed = []
+        self.driving_cells = {}
+        self.loads = {}
         self.hold_free = set()
         self.max_delay_from = set()
         self.ports = set()
         self.pins = set()
-        with open_text(path) as stream:
-            lines = stream.read().replace("\\\n", " ").splitlines()
-        for number, line in enumerate(lines, 1):
+        for number, line in sdc_lines(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
@@ -633,6 +657,7 @@ class Sdc:
                 if not name or len(ports) != 1:
                     raise Failure(f"SDC line {number} not parsed: {text[:80]}")
                 self.clocks[name.group(1)] = ports[0]
+                self.periods[name.group(1)] = sdc_number(text, "-period", number)
             elif command in ("set_input_delay", "set_output_delay"):
                 clock = re.search(r"-clock\s+\[get_clocks\s+\{?([^}\]\s]+)\}?\]", text)
                 if not clock or not ports:
@@ -643,6 +668,12 @@ class Sdc:
                 if not ports:
                     raise Failure(f"SDC line {number} not parsed: {text[:80]}")
                 self.constants.update(ports)
+                for port in ports:
+                    self.case_values[port] = case_value(text)
+            elif command == "set_drive":
+                self.drives.append(number)
+            elif command in ("set_driving_cell", "set_load"):
+                self.read_port_setting(command, text, ports, number)
             elif command in ("set_false_path", "set_max_delay"):
                 start = re.search(r"-from\s+(\[list.*?\]\]|\[get_\w+\s+[^\]]*\])", text)
                 from_ports = port_names(start.group(1)) if start else []
@@ -654,6 +685,109 @@ class Sdc:
             raise Failure("SDC has no current_design")
         if not self.clocks:
             raise Failure("SDC has no create_clock")
+
+    def read_port_setting(self, command, text, ports, number):
+        # A line not understood fails the hand-off check alone, so the other checks still run on the SDC.
+        try:
+            if not ports:
+                raise Failure(f"SDC line {number} not parsed: {text[:80]}")
+            if command == "set_driving_cell":
+                value = driving_cell(text, number)
+                self.driving_cells.update(dict.fromkeys(ports, value))
+            else:
+                value = load_value(text, number)
+                self.loads.update(dict.fromkeys(ports, value))
+        except Failure as failure:
+            self.unparsed.append(str(failure))
+
+
+def sdc_number(text, option, number):
+    match = re.search(rf"{option}\s+(\S+)", text)
+    try:
+        return float(match.group(1))
+    except (AttributeError, ValueError):
+        raise Failure(f"SDC line {number}: {option} not parsed: {text[:80]}")
+
+
+def case_value(text):
+    value = text.split()[1]
+    return {"zero": "0", "one": "1"}.get(value, value)
+
+
+def driving_cell(text, number):
+    cell = re.search(r"-lib_cell\s+\{?([^\s{}]+)\}?", text)
+    pin = re.search(r"-pin\s+\{?([^\s{}]+)\}?", text)
+    if not cell or not pin:
+        raise Failure(f"SDC line {number}: driving cell not parsed: {text[:80]}")
+    return cell.group(1), pin.group(1)
+
+
+def load_value(text, number):
+    # The value is the one word that is neither an option nor part of the object list.
+    words = re.sub(r"\[[^\]]*\]", " ", SDC_PORTS.sub(" ", text)).split()[1:]
+    values = [word for word in words if not word.startswith("-")]
+    try:
+        if len(values) != 1:
+            raise ValueError
+        return float(values[0])
+    except ValueError:
+        raise Failure(f"SDC line {number}: load not parsed: {text[:80]}")
+
+
+# Commands of the mode's own SDC that the hand-off SDC must carry
+MODE_COMMANDS = ("create_clock", "set_case_analysis", "set_driving_cell", "set_load")
+MODE_OBJECTS = re.compile(r"\[(all_inputs|all_outputs)\]|\[get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))\]")
+
+
+class ModeSdc:
+    def __init__(self, path):
+        self.path = path
+        self.clocks = {}
+        self.case_values = []
+        self.driving_cells = []
+        self.loads = []
+        for number, line in sdc_lines(path):
+            text = line.strip()
+            command = text.split()[0] if text else None
+            if command not in MODE_COMMANDS:
+                continue
+            if "$" in text:
+                raise Failure(f"{path} line {number}: variables not resolved: {text[:80]}")
+            objects = []
+            for collection, braced, bare in MODE_OBJECTS.findall(text):
+                objects.extend([collection] if collection else (braced or bare).split())
+            if not objects or "[" in MODE_OBJECTS.sub(" ", text):
+                raise Failure(f"{path} line {number}: objects not parsed: {text[:80]}")
+            if command == "create_clock":
+                name = re.search(r"-name\s+(\S+)", text)
+                if not name or len(objects) != 1:
+                    raise Failure(f"{path} line {number}: clock not parsed: {text[:80]}")
+                self.clocks[name.group(1)] = (objects[0], sdc_number(text, "-period", number))
+            elif command == "set_case_analysis":
+                self.case_values.append((objects, case_value(text)))
+            elif command == "set_driving_cell":
+                self.driving_cells.append((objects, driving_cell(text, number)))
+            else:
+                self.loads.append((objects, load_value(text, number)))
+        for command, found in zip(MODE_COMMANDS, (self.clocks, self.case_values, self.driving_cells, self.loads)):
+            if not found:
+                raise Failure(f"{path} has no {command}")
+
+    def expected(self, settings, netlist):
+        # Later commands override earlier ones on the same port, as in a timer.
+        values = {}
+        for objects, value in settings:
+            for name in objects:
+                if name == "all_inputs":
+                    bits = [bit for bit, direction in netlist.bits.items() if direction == "input"]
+                elif name == "all_outputs":
+                    bits = [bit for bit, direction in netlist.bits.items() if direction == "output"]
+                elif name in netlist.bus_bits or name in netlist.bits:
+                    bits = netlist.bus_bits.get(name, [name])
+                else:
+                    raise Failure(f"{self.path}: port {name} is not in the netlist")
+                values.update(dict.fromkeys(bits, value))
+        return values
 
 
 # SPEF
@@ -839,6 +973,69 @@ def check_syntax(liberty):
     return True, f"{len(liberty.tokens)} tokens, every attribute terminated"
 
 
+def check_supplies(liberty):
+    problems = []
+    voltages = {}
+    for name, arguments in liberty.library.complex:
+        if name != "voltage_map":
+            continue
+        try:
+            if len(arguments) != 2:
+                raise ValueError
+            voltage = float(arguments[1])
+        except ValueError:
+            raise Failure(f"voltage_map ({', '.join(arguments)}) not parsed")
+        if arguments[0] in voltages:
+            problems.append(f"voltage_map {arguments[0]} given twice")
+        voltages[arguments[0]] = voltage
+    if not voltages:
+        problems.append("no voltage_map")
+
+    # Supply pins
+    primaries = {"primary_power": [], "primary_ground": []}
+    for name, attributes in liberty.power_pins.items():
+        pg_type = attributes.get("pg_type")
+        voltage_name = attributes.get("voltage_name")
+        if pg_type not in POWER_TYPES | GROUND_TYPES:
+            problems.append(f"pg_pin {name} has pg_type {pg_type or 'none'}")
+        if voltage_name not in voltages:
+            problems.append(f"pg_pin {name} has voltage_name {voltage_name or 'none'} without a voltage_map")
+        if pg_type in primaries:
+            primaries[pg_type].append(name)
+    nominal = liberty.library.attributes.get("nom_voltage")
+    if nominal is None:
+        problems.append("no nom_voltage")
+    targets = {"primary_power": float(nominal) if nominal is not None else None, "primary_ground": 0.0}
+    for pg_type, names in primaries.items():
+        if len(names) != 1:
+            problems.append(f"{len(names)} pg_pins of type {pg_type}, expected one")
+            continue
+        voltage = voltages.get(liberty.power_pins[names[0]].get("voltage_name"))
+        if None not in (voltage, targets[pg_type]) and abs(voltage - targets[pg_type]) > 1e-6:
+            problems.append(f"{pg_type} {names[0]} at {voltage:g} V, expected {targets[pg_type]:g} V")
+
+    # Supplies of the signal pins, bus bits included
+    for key, kind, types in (("power", "related_power_pin", POWER_TYPES),
+                             ("ground", "related_ground_pin", GROUND_TYPES)):
+        allowed = {name for name, attributes in liberty.power_pins.items() if attributes.get("pg_type") in types}
+        named = {}
+        for name, bit in liberty.bits.items():
+            if bit[key] not in allowed:
+                named.setdefault(bit[key], set()).add(name)
+        for value, names in sorted(named.items(), key=str):
+            if value is None:
+                problems.append(f"{len(names)} pins without {kind}: {shown(names)}")
+            else:
+                problems.append(f"{kind} {value} is no {key} pg_pin on {len(names)} pins: {shown(names)}")
+    if not liberty.bits:
+        problems.append("no signal pins")
+    maps = ", ".join(f"{name} {voltage:g} V" for name, voltage in sorted(voltages.items()))
+    pairs = sorted({(bit["power"], bit["ground"]) for bit in liberty.bits.values()}, key=str)
+    relations = ", ".join(f"{power} and {ground}" for power, ground in pairs)
+    figure = f"voltage_map {maps}, nom_voltage {nominal}; {len(liberty.bits)} signal pins relate to {relations}"
+    return not problems, "; ".join(problems) or figure
+
+
 def check_area(liberty, lef):
     area = float(liberty.cell.attributes.get("area", "nan"))
     footprint = lef.size[0] * lef.size[1]
@@ -1010,6 +1207,50 @@ def check_sdc_coverage(netlist, sdc, liberty):
     return not bare, figure
 
 
+def check_sdc_handoff(netlist, sdc, mode):
+    problems = sdc.unparsed[:NAMES_SHOWN]
+    if len(sdc.unparsed) > NAMES_SHOWN:
+        problems.append(f"{len(sdc.unparsed) - NAMES_SHOWN} more lines not parsed")
+    if sdc.drives:
+        problems.append(f"{len(sdc.drives)} set_drive commands, the first at line {sdc.drives[0]}")
+
+    # Clocks
+    expected_clocks = {name: port for name, (port, _) in mode.clocks.items()}
+    if sdc.clocks != expected_clocks:
+        problems.append(f"clocks {shown(f'{name} on {port}' for name, port in sdc.clocks.items())}, "
+                        f"the mode has {shown(f'{name} on {port}' for name, port in expected_clocks.items())}")
+    for name, (_, period) in mode.clocks.items():
+        if name in sdc.periods and abs(sdc.periods[name] - period) > 0.01:
+            problems.append(f"clock {name} period {sdc.periods[name]:g}, the mode has {period:g}")
+
+    # Case analysis, driving cells and loads per port bit
+    inputs = [bit for bit, direction in netlist.bits.items() if direction == "input"]
+    case_ports = {bit for name in CASE_PORTS for bit in netlist.bus_bits.get(name, [name])}
+    settings = (("case analysis", "case analyses", mode.case_values, sdc.case_values, case_ports),
+                ("driving cell", "driving cells", mode.driving_cells, sdc.driving_cells, set(inputs)),
+                ("load", "loads", mode.loads, sdc.loads, set(netlist.bits)))
+    counts = []
+    for label, plural, wanted, written, required in settings:
+        expected = mode.expected(wanted, netlist)
+        actual = {bit: value for name, value in written.items() for bit in netlist.bus_bits.get(name, [name])}
+        uncovered = required - set(expected)
+        if uncovered:
+            problems.append(f"the mode sets no {label} on {shown(uncovered)}")
+        missing = set(expected) - set(actual)
+        differing = {bit for bit in set(expected) & set(actual) if expected[bit] != actual[bit]}
+        extra = set(actual) - set(expected)
+        if missing:
+            problems.append(f"{len(missing)} ports without the {label}: {shown(missing)}")
+        if differing:
+            problems.append(f"{len(differing)} ports with another {label}: {shown(differing)}")
+        if extra:
+            problems.append(f"{len(extra)} ports with a {label} the mode does not set: {shown(extra)}")
+        counts.append(f"{len(actual)} {plural}")
+    periods = shown(f"{name} {period:g} ps" for name, (_, period) in mode.clocks.items())
+    figure = f"no set_drive, clocks {periods}, {', '.join(counts)} equal {Path(mode.path).name}'s"
+    return not problems, "; ".join(problems) or figure
+
+
 def check_spef_header(spef):
     return spef.design == TOP, f"*DESIGN {spef.design}"
 
@@ -1042,11 +1283,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default=str(ROOT / "build/flow/views"))
     parser.add_argument("--def", dest="layout", default=str(ROOT / "build/flow/final/final.def"))
+    parser.add_argument("--mode-sdc", default=str(ROOT / "constraints/func.sdc"))
     arguments = parser.parse_args()
     views_dir = Path(arguments.views)
     report = Report()
     print(f"views {views_dir}")
     print(f"DEF {arguments.layout}")
+    print(f"mode SDC {arguments.mode_sdc}")
 
     # VIEWS
     sdc = load(report, "SDC", lambda: Sdc(views_dir / f"{TOP}.sdc"))
@@ -1062,6 +1305,7 @@ def main():
         libraries[corner] = load(report, f"Liberty {corner}", lambda: Liberty(path))
     port_names = set(netlist.bits) if netlist else set()
     spef = load(report, "SPEF", lambda: Spef(views_dir / f"{TOP}.spef", port_names))
+    mode = load(report, "mode SDC", lambda: ModeSdc(arguments.mode_sdc))
 
     # NETLIST AND ABSTRACT
     check(report, "netlist ports", [netlist],
@@ -1083,6 +1327,7 @@ def main():
               lambda: check_pins_against_netlist(netlist, signals, liberty.bus_widths))
         check(report, f"Liberty {corner} power pins", [liberty, layout],
               lambda: check_liberty_power(liberty, layout))
+        check(report, f"Liberty {corner} supplies", [liberty], lambda: check_supplies(liberty))
         check(report, f"Liberty {corner} area", [liberty, lef], lambda: check_area(liberty, lef))
         check(report, f"Liberty {corner} clock pins", [liberty, sdc], lambda: check_clock_pins(liberty, sdc))
         check(report, f"Liberty {corner} input arcs", [netlist, sdc, liberty],
@@ -1102,6 +1347,7 @@ def main():
     check(report, "SDC objects", [netlist, sdc], lambda: check_sdc_objects(netlist, sdc))
     check(report, "SDC port constraints", [netlist, sdc, libraries["slow"]],
           lambda: check_sdc_coverage(netlist, sdc, libraries["slow"]))
+    check(report, "SDC hand-off constraints", [netlist, sdc, mode], lambda: check_sdc_handoff(netlist, sdc, mode))
 
     # PARASITICS
     check(report, "SPEF design", [spef], lambda: check_spef_header(spef))
