@@ -21,6 +21,20 @@ if {$unguided > 0} {
   error "$unguided signal nets have no routing guides"
 }
 
+# CLOCK RULES
+# Read back from the database, the clock nets' wires break their own double spacing (CTS_NDR_*) to
+# the rails at the drivers' and sinks' pins, which left about 850 markers that no iteration removed
+# (run eco-2). The ECO routes them under the default rules, and their wires keep the spacing that
+# they have where the router leaves them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "ECO nets without their non-default rule $cleared"
+
 # DETAILED ROUTE
 # The router can stop (DRT-1231) on a pin of a kept net that has no access point. That net then
 # loses its wires, the database is written for a retry, and the stage exits with status 3. The
