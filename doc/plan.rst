@@ -653,9 +653,15 @@ extraction reorders the wires of the database that it runs on, and the router th
 its own clean wiring for about 1.5 million markers. The ECO reads those parasitics at both
 corners and repairs slew with a 5% margin, setup with 10 ps and hold at FF with 5 ps. The
 nets that the repair creates carry no parasitics, which the margins cover. Only new and
-resized cells may move in legalization. Their nets lose their wires, and the other nets
-lose their guides, so that the router keeps their wiring as it is and routes only the
-repaired nets.
+resized cells may move in legalization, and their nets lose their wires. Every net keeps its
+guides, so that the router can move a kept wire next to a new one.
+
+Before the incremental detailed route, the clock tree's nets lose their non-default rule
+of double spacing. Read back from the database, their wires break that rule at the tree's
+pins next to the rails, and no routing iteration can remove those markers. Wires that the
+router leaves in place keep their spacing. A pin of a kept net can be left without an
+access point (DRT-1231). The stage then takes that net's wires off and starts again in a
+new session, because a second route in the same session keeps the markers of the first.
 
 RTL freeze
 ----------

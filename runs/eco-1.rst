@@ -107,3 +107,6 @@ Not done
 - The ``[frozen]`` check, which would show that the ECO changed only sizes and buffers, has
   not been run. A trial on the repaired database was stopped after four minutes, because
   it and the router together left under 5 GB of memory free.
+
+The routing was taken up again in run eco-2 on the same repaired database, and converged
+there once the clock tree's non-default rule was taken off (runs/eco-2.rst).

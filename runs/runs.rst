@@ -80,3 +80,13 @@ uncertainty, still on the flow's own parasitics.
      - 0 (60 nets rerouted)
      - 1,563 router markers after five iterations
      - 293.2 x 145.5
+   * - eco-2
+     - ``5d92e79``
+     - incremental detailed route of eco-1's repair, GDS, views and full signoff
+     - 94,997 / 106,114
+     - +12.3 extracted
+     - 0
+     - +5.2 at FF, extracted
+     - 0 (60 nets rerouted)
+     - 0 router markers; signoff DRC passes
+     - 293.2 x 145.5, 56.6% in the final layout

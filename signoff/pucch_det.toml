@@ -2,6 +2,11 @@ include = "signoff/pucch_det.limits.toml"
 design = "design.json"
 patience = 4
 
+[frozen]
+start = "build/flow/route.odb"
+keep = ["logic", "clock_tree", "pins", "outline"]
+reason = "the timing ECO on the routed route-1 database only resizes cells and adds buffers, and leaves the clock tree, the pins and the outline as they were"
+
 [files]
 synth = "build/flow/synth/1_synth.v"
 odb = "build/flow/final/final.odb"
