@@ -124,4 +124,7 @@ Not done
 - The retry of the make rule after DRT-1231 (status 3, a new session) has run only with a stub
   in place of the router. This run's retry database came from the probe script.
 - The clock nets that the router touched may have lost their double spacing in places. signoff
-  does not judge crosstalk, and the spacing left on them was not measured.
+  does not judge crosstalk, and the spacing left on them was not measured. The wire data of
+  275 of the 283 nets differ from route-1's in their entry counts (a probe that read only
+  those), which the rule's own entries can explain, so that comparison does not show how
+  much wiring moved.
