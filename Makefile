@@ -121,7 +121,9 @@ operand-hold: power-windows
 	$(PYTHON) scripts/operand_hold.py --netlist $(FINAL_NETLIST) --saif-folder build/power/saif
 
 # Non-default rule of every clock net, and the width and spacing that its wires keep on M4 to M7.
+# The SRAM clock pin nets stay on the default rule (flow/grt.tcl).
 CLOCK_RULE_NAME ?= CLOCK_SPACING
 clock-rule:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/clock_rule.py --def $(FLOW_DIR)/final/final.def \
-	  --rule-name "$(CLOCK_RULE_NAME)" --nets-report build/clock_rule/clock_nets.txt
+	  --rule-name "$(CLOCK_RULE_NAME)" --default-rule-nets 'clknet_sram_*' \
+	  --nets-report build/clock_rule/clock_nets.txt

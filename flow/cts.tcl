@@ -20,6 +20,63 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# FAR CLOCK PINS
+# Leaf nets are routed on the signal layers (the M4 to M7 range binds only nets that drive no
+# register), and the builder drives the registers of a small gated net straight from a branch
+# buffer. In clean-2 such nets reached registers 40 to 65 um away, and after detours on M2 and M3
+# 19 clock pins had more than 60 ps of transition at TT (109 ps at worst, on 4.9 kohm of wire).
+# The registers of a buffer that lie more than 20 um from it move, for each side of it, to a copy
+# of that buffer placed at their centre and fed from the same net. A buffer added in series
+# instead put one port register 35 ps later, which the port skew limit has no room for. Clock
+# gates stay where the builder put them, since a copy in front of the ingress gates made their
+# port registers 50 ps early.
+set split_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sides [dict create]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || [[$term getMTerm] getSigType] ne "CLOCK" ||
+        ![string match *DF* [[$inst getMaster] getName]]} continue
+    lassign [$term getAvgXY] found x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    if {abs($dx) + abs($dy) <= $split_reach} continue
+    set side [expr {abs($dx) > abs($dy) ? ($dx > 0 ? "east" : "west") : ($dy > 0 ? "north" : "south")}]
+    dict lappend sides $side $term
+  }
+  dict for {side terms} $sides {
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      lassign [$term getAvgXY] found x y
+      incr sum_x [expr {int($x)}]
+      incr sum_y [expr {int($y)}]
+    }
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clksplit_$split_index]
+    $buffer setLocation [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]
+    $buffer setPlacementStatus PLACED
+    set split_net [odb::dbNet_create $block clknet_split_$split_index]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    foreach term $terms {
+      $term disconnect
+      $term connect $split_net
+    }
+    incr split_index
+  }
+}
+puts "far clock pins: $split_index buffer copies"
+
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the net one level above
 # the nearest ungated register leaf, so that it sees the registers' latency and not that of the
 # clock gates. Hanging it on the leaf net itself loaded one leaf with four SRAMs and 150 um of wire.
@@ -133,6 +190,39 @@ proc clock_arrival {inst} {
   return [get_property $pin arrival_max_rise]
 }
 
+# The first flop of a chain is timed from the scan input port, so it is one of the registers
+# that the port budgets count from. Latest first put the latest leaf of the chain at its head, and
+# in clean-2 that register (lanes[0].u_lane/coef_digit[70]) was 55 ps behind the mean clock
+# arrival of the port registers at SS, against signoff's 5% of the period. Each chain now starts
+# with the flop nearest that mean; the rest follow latest first, so only the hop after the head
+# may capture later than it launches.
+proc is_register {inst} {
+  return [expr {[string match *DF* [[$inst getMaster] getName]] && [$inst findITerm CLK] ne "NULL"}]
+}
+set port_flops [dict create]
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -trace_arcs enabled] \
+               [get_fanin -to [all_outputs] -flat -startpoints_only -trace_arcs enabled]] {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL" || $term eq ""} continue
+  set inst [$term getInst]
+  if {[is_register $inst]} { dict set port_flops [$inst getName] $inst }
+}
+set arrival_sums [dict create]
+dict for {name inst} $port_flops {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {[llength $pin] != 1} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrival_sums [get_name $clock] [clock_arrival $inst]
+  }
+}
+set port_means [dict create]
+foreach clock {clk pclk} {
+  if {![dict exists $arrival_sums $clock]} { error "no port register found on $clock" }
+  set arrivals [dict get $arrival_sums $clock]
+  dict set port_means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "port registers on %s %d, mean clock arrival %.1f ps" $clock [llength $arrivals] [dict get $port_means $clock]]
+}
+
 for {set index 0} {$index < 8} {incr index} {
   set order {}
   set found [next_scan_input [[$block findBTerm scan_in\[$index\]] getNet]]
@@ -153,13 +243,26 @@ for {set index 0} {$index < 8} {incr index} {
     dict lappend members $leaf $inst
     incr position
   }
-  set reordered {}
+  set chain_clock [get_name [lindex [get_property [get_pins "[$last getName]/CLK"] clocks] 0]]
+  set port_mean [dict get $port_means $chain_clock]
+  set head_flop ""
+  set head_distance 1e12
+  foreach inst [lrange $order 0 end-1] {
+    set distance [expr {abs([clock_arrival $inst] - $port_mean)}]
+    if {$distance < $head_distance} {
+      set head_flop $inst
+      set head_distance $distance
+    }
+  }
+  set reordered [list $head_flop]
   set leaf_order {}
   foreach leaf [dict keys $first_seen] {
     lappend leaf_order [list $leaf [clock_arrival [lindex [dict get $members $leaf] 0]]]
   }
   foreach pair [lsort -real -decreasing -index 1 $leaf_order] {
-    lappend reordered {*}[dict get $members [lindex $pair 0]]
+    foreach inst [dict get $members [lindex $pair 0]] {
+      if {$inst ne $head_flop} { lappend reordered $inst }
+    }
   }
   lappend reordered $last
   if {[llength $reordered] != [llength $order]} { error "chain $index lost flops in re-ordering" }
@@ -171,7 +274,8 @@ for {set index 0} {$index < 8} {incr index} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  puts [format "chain %d: %d flops on %d leaf nets" $index [llength $reordered] [dict size $members]]
+  puts [format "chain %d: %d flops on %d leaf nets, head %s %.1f ps from the port mean" $index \
+    [llength $reordered] [dict size $members] [$head_flop getName] $head_distance]
 }
 
 set removed 0

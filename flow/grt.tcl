@@ -19,11 +19,15 @@ set_global_routing_layer_adjustment M4-M7 0.3
 # to M3, because the pin-access stubs at the tree's pins run beside the rails there; read back
 # under the tree builder's own rule on every layer they gave 852 spacing markers on M1 and M2
 # that no routing pass removed (run eco-2).
+# The SRAM clock pin nets (clknet_sram_*, 2 um from their buffer to the pin) stay on the default
+# rule. The M4 pins of fakeram7_64x256 stand at a 0.048 um pitch, so the clock wire that lands on
+# clk runs 0.024 um from the one on ce_in, and in clean-2 the router kept that spacing for up to
+# 0.13 um outside the macro on all three of those SRAMs.
 create_ndr -name CLOCK_SPACING -spacing {M4:M7 *2}
 set clock_rule [[ord::get_db_block] findNonDefaultRule CLOCK_SPACING]
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![string match clknet_sram_* [$net getName]]} {
     $net setNonDefaultRule $clock_rule
     incr clock_nets
   }

@@ -19,6 +19,30 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# TIE CELLS
+# Synthesis gives each constant of a kept module one tie cell. In clean-2 the low tie of a lane's
+# four tap-select copies drove 14 inputs across them and reached 0.66 ns of slew (limit 0.32 ns),
+# and repair_design leaves tie nets alone. Each load now gets a tie cell of its own beside it.
+# This runs on the placed cells, since new tie cells in the floorplan stage stayed unplaced and
+# stopped the grid's own check (PSM-0069); the detailed placement below makes them legal.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$cell/$port
+}
+set crowded_ties {}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$term isOutputSignal] && [llength [$net getITerms]] > 2} {
+      lappend crowded_ties [$inst getName]
+    }
+  }
+}
+if {[llength $crowded_ties]} {
+  error "tie cells that still drive more than one input: $crowded_ties"
+}
+
 # SETUP
 repair_timing -setup -setup_margin 20
 

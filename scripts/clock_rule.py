@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -1393,6 +1394,9 @@ def main():
     parser.add_argument("--rule-layers", default=RULE_LAYERS)
     parser.add_argument("--stub-layers", default=STUB_LAYERS)
     parser.add_argument("--rule-name", help="the rule every clock net must carry (default: any rule)")
+    parser.add_argument("--default-rule-nets", action="append", default=[], metavar="PATTERN",
+                        help="clock nets (glob) that the flow leaves on the default rule; each pattern must "
+                             "match a clock net")
     parser.add_argument("--spacing-factor", type=float, default=SPACING_FACTOR,
                         help="least ratio of the rule's spacing to the default on the rule layers")
     parser.add_argument("--nets-report", help="file for the per-net table")
@@ -1431,11 +1435,27 @@ def main():
     if not clock_nets:
         failures.append("no net has USE CLOCK")
     with_rule = [net for net in clock_nets if net.rule is not None]
-    without_rule = sorted((net.name for net in clock_nets if net.rule is None), key=bit_order)
+    default_nets = set()
+    for pattern in options.default_rule_nets:
+        matched = {net.name for net in clock_nets if fnmatch.fnmatchcase(net.name, pattern)}
+        if not matched:
+            failures.append(f"--default-rule-nets {pattern} matches no clock net")
+        default_nets |= matched
+    without_rule = sorted((net.name for net in clock_nets if net.rule is None and net.name not in default_nets),
+                          key=bit_order)
 
     # RULES
     used, problems = check_rules(design, judged, options.spacing_factor)
-    print(f"Clock nets: {len(clock_nets)}, with a rule {len(with_rule)}, without {len(without_rule)}")
+    print(f"Clock nets: {len(clock_nets)}, with a rule {len(with_rule)}, without {len(without_rule)}, "
+          f"on the default rule by the flow's choice {len(default_nets)}")
+    if default_nets:
+        ruled_defaults = sorted((net.name for net in with_rule if net.name in default_nets), key=bit_order)
+        print(f"  default rule by choice ({', '.join(options.default_rule_nets)}): "
+              f"{', '.join(sorted(default_nets, key=bit_order)[:NETS_SHOWN])}"
+              + (f" and {len(default_nets) - NETS_SHOWN} more" if len(default_nets) > NETS_SHOWN else ""))
+        if ruled_defaults:
+            failures.append(f"{len(ruled_defaults)} clock nets named for the default rule carry a rule "
+                            f"({', '.join(ruled_defaults[:NETS_SHOWN])})")
     for name in sorted(used, key=bit_order)[:NETS_SHOWN]:
         rule = design.rules[name]
         values = ", ".join(f"{layer} {format_spacing(design, rule.layers[layer]['WIDTH'])}/"
