@@ -656,10 +656,15 @@ through the west half of its stripe and back north through the east half, so bot
 lie toward the scan pins. Chain 0 holds the 88 ``pclk`` flops, and chains 1 to 7 hold
 about 1,994 ``clk`` flops each.
 
+After the chains are stitched, every port gets a buffer and every tie net is split, so
+that each tie input has a tie cell of its own beside it. Synthesis leaves one tie cell for
+each constant of a kept module, and in clean-2 one ``TIELOx1`` drove 14 inputs across a
+lane's four tap-select copies at 0.66 ns of transition.
+
 Once the clock tree is built, each chain is stitched again with the same flops and the
-same last flop, taking the flops of one leaf clock net together, in the order in which
-the first stitching met the leaves. Chains stitched by location alone hop between the
-leaves of different gated trees, and their skew broke hold on about 9,000 scan inputs.
+same last flop, taking the flops of one leaf clock net together. Chains stitched by
+location alone hop between the leaves of different gated trees, and their skew broke hold
+on about 9,000 scan inputs.
 
 Clock tree
 ~~~~~~~~~~
@@ -672,8 +677,22 @@ tree of their own that clocks them well ahead of the registers. Each SRAM then g
 ``BUFx8`` beside its clock pin, fed from the net one level above the nearest ungated
 register leaf. Fed from the leaf's own input, the buffer and the macro's pin clocked the
 SRAMs well after the flops that launch their inputs, whose 50 ps of hold then took
-several buffers per pin. The scan chains take their leaves in order of clock arrival,
-latest first, so that no hop between leaves captures after it launches. The SDC is read
+several buffers per pin.
+
+The builder drives the registers of a small gated net straight from a branch buffer, and
+leaf nets are routed on the signal layers, since the M4 to M7 range binds only the nets
+that drive no register. In clean-2 such nets reached registers up to 83 um away, and
+after detours on M2 and M3 19 clock pins had more than the 60 ps of transition that
+signoff allows at TT. Registers more than 20 um from their buffer therefore move to a copy
+of that buffer, one for each side, placed at their centre and fed from the same net, so
+that they keep their level in the tree. A buffer in series instead made a port register
+35 ps late.
+
+The scan chains take their leaves in order of clock arrival, latest first, so that no hop
+between leaves captures after it launches. The first flop of a chain is timed from its scan
+input port, so it counts among the port registers, whose clock arrival must lie within 5%
+of the period of their mean. Each chain therefore starts with the flop nearest that mean.
+Under latest first, the head of a ``clk`` chain in clean-2 was 55 ps late. The SDC is read
 again with propagated clocks, so the port budgets follow the tree, and setup and then
 hold are repaired at both corners, hold with a margin of 10 ps. In route-2 the chain order
 took the hold buffers left after the tree from route-1's 2,585 to 1,601, and those on scan
@@ -697,8 +716,15 @@ layout: double spacing on M4 to M7, where the clock wires run, and the default r
 to M3. We chose to leave the lower layers out because the pin-access stubs at the tree's
 pins run there beside the rails. Under the tree builder's own rule, which covered every
 layer, those stubs read back from the database as 852 spacing markers on M1 and M2, and
-no routing pass removed them. The own check ``clock-rule`` reads the rule of every clock
-net on the final layout and measures the width and spacing of its wires.
+no routing pass removed them.
+
+The nine SRAM clock pin nets (``clknet_sram_*``, 2 um from their buffer to the macro) stay
+on the default rule by choice. The M4 pins ``we_in``, ``ce_in`` and ``clk`` of
+``fakeram7_64x256`` stand at a 0.048 um pitch, so the wire that lands on ``clk`` runs
+0.024 um from the one on ``ce_in``, and in clean-2 the router kept that spacing for 0.03 to
+0.13 um outside the macro at all three of these SRAMs. The own check ``clock-rule`` reads
+the rule of every clock net on the final layout, fails if a net other than these carries
+none, and measures the width and spacing of the wires of every net that carries one.
 
 The flow's parasitics read setup on the routed layout about 35 ps better than the
 extracted ones, so an ECO stage follows. The routed database is extracted with OpenRCX

@@ -29,19 +29,6 @@ before the repair. The stages that print no slack are left empty.
 .. list-table::
    :header-rows: 1
 
-The stages took 4 h 48 min together, with the GDS stream (about a minute, not timed) beside
-them: 1 h 35 min in detailed routing and 2 h 21 min in the ECO's three routing attempts. Peak
-memory was 19.2 GB, in the ECO's router. The ``finish`` row is the flow's estimate after fill;
-the views' rows are extracted, at SS and at FF.
-
-Detailed routing
-----------------
-
-The first pass left 27,965 markers, about as many as route-3 (28,561), mostly end-of-line
-keep-out, shorts and spacing on M2 and M3. The second left 2,760, and the router reached zero in
-its seventh pass after 1 h 35 min, with a peak of 18.5 GB. The aim of a first pass in the low
-thousands was not met; the routing fits the budget regardless.
-
    * - stage
      - wall (h:mm:ss)
      - peak memory (GB)
@@ -138,12 +125,98 @@ thousands was not met; the routing fits the budget regardless.
      - 7.22
      - -26.44
      - 1
+   * - eco_route
+     - 2:21:26
+     - 19.2
+     - 30.29
+     - 3.79
+     - 3
+   * - finish
+     - 0:01:42
+     - 2.5
+     - 35.78
+     - -2.45
+     - 1
+   * - views_slow
+     - 0:03:50
+     - 3.4
+     - 30.29
+     - 16.58
+     - 1
+   * - views_fast
+     - 0:03:22
+     - 3.0
+     - 285.85
+     - 2.92
+     - 1
+   * - views_sdc_func
+     - 0:00:58
+     - 1.8
+     - 
+     - 
+     - 1
+   * - views_sdc_shift
+     - 0:00:50
+     - 1.6
+     - 
+     - 
+     - 1
    * - all stages
-     - 2:15:29
+     - 4:47:37
      - 
      - 
      - 
      - 
+
+The stages took 4 h 48 min together, with the GDS stream (about a minute, not timed) beside
+them: 1 h 35 min in detailed routing and 2 h 21 min in the ECO's three routing attempts. Peak
+memory was 19.2 GB, in the ECO's router. The ``finish`` row is the flow's estimate after fill;
+the views' rows are extracted, at SS and at FF.
+
+Detailed routing
+----------------
+
+The first pass left 27,965 markers, about as many as route-3 (28,561), mostly end-of-line
+keep-out, shorts and spacing on M2 and M3. The second left 2,760, and the router reached zero in
+its seventh pass after 1 h 35 min, with a peak of 18.5 GB. The aim of a first pass in the low
+thousands was not met; the routing fits the budget regardless.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route pass
+     - markers
+     - wall (h:mm:ss)
+     - peak memory (GB)
+   * - 0 (optimization)
+     - 27,965
+     - 0:22:19
+     - 16.8
+   * - 1 (optimization)
+     - 2,760
+     - 0:33:05
+     - 18.5
+   * - 2 (optimization)
+     - 1,562
+     - 0:19:46
+     - 18.5
+   * - 3 (optimization)
+     - 38
+     - 0:08:09
+     - 18.5
+   * - 4 (guides tiles)
+     - 9
+     - 0:00:43
+     - 18.5
+   * - 5 (guides tiles)
+     - 9
+     - 0:00:00
+     - 18.5
+   * - 6 (stubborn tiles)
+     - 0
+     - 0:05:22
+     - 18.5
+
 
 ECO and its retry
 -----------------
@@ -175,6 +248,43 @@ run past the five-hour budget. The third attempt converged:
 
 .. list-table::
    :header-rows: 1
+
+   * - eco_route pass
+     - markers
+     - wall (h:mm:ss)
+     - peak memory (GB)
+   * - attempt 1, 0 (optimization)
+     - stopped, DRT-1231 at u_regs/cells\[0\].noise_floor_q\[15\]$_SDFFE_PP0P_/SE
+     - 
+     - 
+   * - attempt 2, 0 (optimization)
+     - 4,778
+     - 0:20:01
+     - 18.8
+   * - attempt 2, 1 (optimization)
+     - 290
+     - 0:20:32
+     - 19.2
+   * - attempt 2, 2 (optimization)
+     - stopped, DRT-1231 at u_regs/cells\[0\].active_b_q\[52\]$_SDFF_PP0_/D
+     - 
+     - 
+   * - attempt 3, 0 (optimization)
+     - 4,778
+     - 0:21:19
+     - 18.6
+   * - attempt 3, 1 (optimization)
+     - 290
+     - 0:24:48
+     - 19.1
+   * - attempt 3, 2 (optimization)
+     - 169
+     - 0:05:28
+     - 19.1
+   * - attempt 3, 3 (optimization)
+     - 0
+     - 0:02:40
+     - 19.1
 
 At the end of the ECO route the stage's extraction read setup +30.3 ps and hold +3.8 ps.
 
