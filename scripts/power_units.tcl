@@ -66,7 +66,7 @@ puts "parasitics $spef_path"
 # net they drive, which can hold a unit's name, so they are matched before the units. Hold and repair
 # buffers inside a unit count with that unit.
 set units {
-  "clock tree"          {^(clkbuf|delaybuf|clkload)}
+  "clock tree"          {^(clkbuf|clksplit|delaybuf|clkload)}
   "port buffers"        {^(input|output)[0-9]+$}
   lanes[0]              {^lanes\[0\]\.}
   lanes[1]              {^lanes\[1\]\.}

@@ -21,6 +21,13 @@ from the final database; fill cells are not drawn.
 
 ## Status
 
+Run clean-3 (`make signoff` from a fresh clone of `44aff33` with an empty build folder,
+runs/clean-3.rst) is in its signoff stage as this is written. Its flow stages took 4 h 4 min
+to the end of the ECO route (setup +40.9 ps, hold +4.9 ps on the stage's extraction), and
+every signoff check that had finished had passed, among them `electrical`, `slack`, `drc`,
+`lvs`, `ir` and `power`. The verdict, the `clocks` check and the own checks are recorded
+when they end. The paragraphs below are from clean-2.
+
 **Not signed off on the current RTL.** The last SIGNOFF PASS is run eco-2, on the RTL of
 commit `5d92e79`, from stages run one at a time with restarts (runs/eco-2.rst). The RTL has
 since been revised and frozen at `a7b08e5` (section RTL freeze of the plan).
