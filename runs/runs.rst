@@ -142,11 +142,21 @@ uncertainty, still on the flow's own parasitics.
      - 293.2 x 145.5
    * - clean-2
      - ``419c8c6``
-     - ``make signoff`` from an empty build folder; the ECO's detailed route in its third attempt after two DRT-1231 stops when recorded
+     - ``make signoff`` from an empty build folder, 5 h 28 min; SIGNOFF FAIL on ``electrical`` (a tie net) and ``clocks`` (port skew, clock transition); the ECO route converged in its third attempt after two DRT-1231 stops
      - 94,535 (synthesis report) / 104,366 in global routing
      - +22.3 after global routing, +7.2 on the extracted routed layout
      - 0
      - -31.3 after global routing, -26.4 extracted (left to the ECO, 494 hold buffers)
      - 0
      - 0 router markers after seven passes (27,965 after the first)
+     - 293.2 x 145.5
+   * - clean-3
+     - ``a7b08e5`` (flow ``44aff33``)
+     - ``make signoff`` from an empty build folder, 5 h 7 min; SIGNOFF PASS and every own check passed; the ECO route converged in its third attempt after two DRT-1231 stops
+     - 94,526 (signoff) / 105,433 placed in the final layout
+     - +5.7 after global routing, +5.2 extracted, +40.9 at signoff
+     - 0
+     - -17.1 after global routing, -9.9 extracted (84 hold buffers in the ECO), +4.9 at signoff (FF)
+     - 0
+     - 0 router markers after seven passes (28,746 after the first)
      - 293.2 x 145.5

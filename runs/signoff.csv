@@ -7,16 +7,16 @@ pucch_det,bench_idle_start_ns,38396
 pucch_det,bench_partial_end_ns,36843
 pucch_det,bench_partial_start_ns,16733
 pucch_det,bench_throughput_mps,176.9
-pucch_det,cell_area_um2,15257.2
+pucch_det,cell_area_um2,15239.1
 pucch_det,core_area_um2,42672.3
 pucch_det,die_area_um2,43624.7
 pucch_det,excepted_endpoints,484
 pucch_det,exceptions,16
-pucch_det,hold_slack_ns,0.005238
+pucch_det,hold_slack_ns,0.004888
 pucch_det,max_delays_ns,0.941
 pucch_det,period_ns,0.941
-pucch_det,power_mw,67.7738
-pucch_det,setup_slack_ns,0.012287
-pucch_det,synth_cells,94988
-pucch_det,timed_endpoints,59556
-pucch_det,wire_length_um,744843
+pucch_det,power_mw,67.2032
+pucch_det,setup_slack_ns,0.040862
+pucch_det,synth_cells,94526
+pucch_det,timed_endpoints,59434
+pucch_det,wire_length_um,797959

@@ -7,12 +7,12 @@ ping-pong banks of SRAM; two lanes rotate each RB by the conjugate base sequence
 12-point prime-factor IDFT, re-index by the cyclic-shift offset, suppress leakage between
 neighboring taps and sum tap energies over antennas; detection sums over the symbols of
 an occasion, estimates noise from the unused shifts and sends one 288-bit record per RB.
-It has nine SRAM macros and 94,988 synthesized cells by signoff's count (106,114 in the
+It has nine SRAM macros and 94,526 synthesized cells by signoff's count (105,433 in the
 routed layout, taps and fill aside).
 
 ![routed pucch_det](doc/layout.png)
 
-Final layout of run clean-2 (cells colored by unit): lane 0
+Final layout of run clean-3 (cells colored by unit): lane 0
 blue, lane 1 cyan, detection red, profile purple, registers orange, ingress green,
 scheduler olive, bridge brown, clock-tree and port buffers light grey, macros dark grey
 (bank pairs along the south, profiles in the north corners, window at the east edge). The
@@ -21,133 +21,86 @@ from the final database; fill cells are not drawn.
 
 ## Status
 
-Run clean-3 (`make signoff` from a fresh clone of `44aff33` with an empty build folder,
-runs/clean-3.rst) is in its signoff stage as this is written. Its flow stages took 4 h 4 min
-to the end of the ECO route (setup +40.9 ps, hold +4.9 ps on the stage's extraction), and
-every signoff check that had finished had passed, among them `electrical`, `slack`, `drc`,
-`lvs`, `ir` and `power`. The verdict, the `clocks` check and the own checks are recorded
-when they end. The paragraphs below are from clean-2.
+**Signed off.** Run clean-3 (runs/clean-3.rst) is `make signoff` in one go from a fresh clone
+of commit `44aff33` with an empty build folder, on the RTL frozen at `a7b08e5`. It gave
+SIGNOFF PASS (28 checks passed; lock, antenna, rebuilt, levels, faults and record not
+applicable) and every own check passed on the same layout. Every figure below is from clean-3
+unless the row says otherwise. `make signoff` took 5 h 6 min 45 s, which is 6 min 45 s past
+the five-hour budget (Open items).
 
-**Not signed off on the current RTL.** The last SIGNOFF PASS is run eco-2, on the RTL of
-commit `5d92e79`, from stages run one at a time with restarts (runs/eco-2.rst). The RTL has
-since been revised and frozen at `a7b08e5` (section RTL freeze of the plan).
+Against clean-2 (runs/clean-2.rst, SIGNOFF FAIL), the flow now splits tie nets after
+placement, gives registers far from their clock buffer a copy of that buffer, starts each scan
+chain with the flop nearest the port registers' mean clock arrival, and keeps the nine SRAM
+clock pin nets on the default rule (plan, sections Taps and scan, Clock tree, Routing and ECO).
+These removed clean-2's misses: the tie net's 0.66 ns of slew (now 0.304 ns at worst), the
+port-register skew of 54.8 ps (now 29.9 ps) and the clock transition of 109 ps at TT (now
+51.4 ps).
 
-The first `make signoff` from a clean checkout with an empty build folder, run clean-2 from
-commit `419c8c6` (runs/clean-2.rst), went through synthesis, placement, the tree and global
-routing in 34 min and detailed routing in 1 h 35 min to zero markers (first pass 27,965, second
-2,760), with setup +7.2 ps and hold -26.4 ps on the extracted routed layout. The ECO then put in
-494 hold buffers, and its detailed route stopped twice on a pin without access point
-(DRT-1231), each time on a net that the ECO had not touched. The retry ran in the real flow
-both times and converged on the third attempt (setup +30.3 ps, hold +3.8 ps on the stage's
-extraction), but each attempt repeats the router's passes, so the flow's stages took 4 h 48
-min, and with signoff and the own checks the run goes past the five-hour budget. clean-2 gives
-SIGNOFF FAIL, with 26 checks passed and two failed, and two own checks fail:
-
-- `electrical`: 12 pins over the 0.32 ns slew limit (0.66 ns at worst,
-  `lanes[0].u_lane/tap_copies[0].u_tap_select/_16_/A`), all on one low tie cell that drives 14
-  inputs across a lane's four kept tap-select copies. The flow never splits tie nets, and
-  repair_design leaves them alone. `repair_tie_fanout` in the floorplan stage split them (53
-  low and 6 high ties on clean-2's netlist) but stopped the grid stage in CI (PSM-0069, the new
-  tie cells are not yet placed), so it was taken out again; it belongs after placement.
-- `clocks`: the port-register skew of `clk` is 54.8 ps against 47.05 ps (2 of 651 registers,
-  worst `lanes[0].u_lane/coef_digit[70]` at 383.9 ps against a mean of 329.1 ps), and at TT 19
-  of 14,024 clock pins have more than 60 ps of transition (109 ps at worst, on
-  `lanes[1].u_lane/tap_copies[3].u_tap_select`).
-- own check `clock-rule`: 4 M4 wires of the SRAM clock nets `clknet_sram_6` to `_8` lie
-  0.024 um from a signal wire, against the rule's 0.048 um, next to the macros' pins.
-- The other own checks passed: `scan-shift`, `reset-sim`, `power-windows` (idle 12.9% and
-  partial 23.0% of the full load's 26.0 mW at TT, against 15.6% and 25.4% in eco-2),
-  `operand-hold` (no toggle on the 288 operand flops in the idle and partial windows),
-  `slvt-share` (16.3%), `utilization` (56.35% in the final layout), `gate-enable` (140 gates,
-  worst +335.4 ps) and `views-check`.
-
-`make signoff` took 5 h 28 min in all.
-
-Run clean-1, from `4e7534b`, stopped in global routing (overflow 2 after repair, fixed in
-`419c8c6`).
-
-What the current RTL has passed so far: `signoff run --only
-lock,design,bench,coverage,mutants` (mutants: the same four survivors as before), `rtl` and
-`equiv` on a fresh synthesis, and `structure` and `crossings` on the tree database of run
-route-2 (runs/route-2.rst). CI passed on commit `eafa191`.
-
-The table gives the targets against eco-2, the last complete layout.
-
-| target | specification | measured (eco-2, RTL `5d92e79`) | source |
+| target | specification | measured (clean-3) | source |
 |---|---|---|---|
-| core clock at SS (setup) | 941 ps, WNS >= 0 | +12.3 ps | signoff `slack`, extracted |
-| hold at SS and FF, uncertainty 8 ps | >= 0 | +5.2 ps at FF | signoff `slack` |
-| slew | 0.32 ns | no pin over | signoff `electrical` |
-| clock tree | | latency 337 ps, skew 93 ps, port skew 34.5 ps, slew 49.5 ps at TT | signoff `clocks` |
+| core clock at SS (setup) | 941 ps, WNS >= 0 | +40.9 ps (`lanes[1]` tap-select copy to `coef_digit[28]`) | signoff `slack`, extracted |
+| hold at SS, TT and FF, uncertainty 8 ps | >= 0 | +4.9 ps at FF (ingress to bank SRAM write data) | signoff `slack` |
+| slew, capacitance | 0.32 ns, Liberty | 0.304 ns at worst, no pin over | signoff `electrical` |
+| clock tree | port-register skew within 5% of the period, clock transition at TT at most 60 ps | latency 331 ps, skew 87.7 ps, port skew 29.9 ps (`clk`), 9.5 ps (`pclk`), transition 51.4 ps at TT | signoff `clocks` |
 | routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS pass (the kit's LVS traces metal only), no antenna rules in the kit | signoff |
-| static IR drop | 3% per rail | 2.34% (16.4 mV) on VDD, 1.89% on VSS | signoff `ir` |
-| sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s (also on the current RTL) | signoff `bench`, `goals` |
+| static IR drop | 3% per rail | 2.28% (16.0 mV) on VDD, 1.91% on VSS | signoff `ir` |
+| sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench`, `goals` |
 | egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
-| outline | 2:1, long side south, 53% with scan flops in; die at most 43,625 um2 (locked goal) | 52.9% at the floorplan, 56.6% in the final layout; die 295.38 x 147.69 um | own check `utilization` |
-| SLVT share | at most 28% of cells | 15.72% of 106,114 cells | own check `slvt-share` |
-| idle, partial-load power at TT | at most 16%, 40% of full load | 15.6%, 25.4% (26.9 mW full load, cells only, extracted) | own check `power-windows` |
+| outline | 2:1, long side south, 53% with scan flops in; die at most 43,625 um2 (locked goal) | 52.81% at the floorplan, 56.53% in the final layout; die 295.38 x 147.69 um (43,625 um2) | own check `utilization`, signoff `goals` |
+| SLVT share | at most 28% of cells | 16.20% of functional cells | own check `slvt-share` |
+| idle, partial-load power at TT | at most 16%, 40% of full load | 12.9%, 23.1% (26.3 mW full load, cells only, extracted) | own check `power-windows` |
 | operands held while idle or bypassed | no toggle | none in the idle and partial windows | own check `operand-hold`, and an assertion in the lane |
-| setup at the clock gates' enables | >= 0 | +333.8 ps worst of 133 gates | own check `gate-enable` |
-| clock nets' spacing rule | kept to the final layout | failed: eco-2's route took the rule off all clock nets | own check `clock-rule` |
-| scan shift | every chain flushes | 8 of 8 chains, 14,048 flops | own check `scan-shift`, final netlist |
+| setup at the clock gates' enables | >= 0 | +297.6 ps worst of 140 gates | own check `gate-enable` |
+| clock nets' spacing rule | kept to the final layout | 2,234 nets under `CLOCK_SPACING` without a miss on M4 to M7; the nine SRAM clock pin nets on the default rule by choice | own check `clock-rule` |
+| scan shift | every chain flushes | 8 of 8 chains, 14,014 flops | own check `scan-shift`, final netlist |
 | reset, four-state | no control output unknown | passed | own check `reset-sim`, final netlist |
-| hand-off views | consistent with the layout and netlist | 43 of 43 checks pass (views rewritten from eco-2's database) | own check `views-check` |
+| hand-off views | consistent with the layout and netlist | passed | own check `views-check` |
 | equivalence, RTL, structure, crossings, gate simulation | pass | passed | signoff |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | passed; 27 of 30, 19 of 20 | signoff |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% lines, 98.6% branches; 27 of 30, 19 of 20 | signoff |
+| `make signoff` from an empty build folder | within 5 h | 5 h 6 min 45 s (flow stages 4 h 18 min, signoff and own checks 47 min) | runs/clean-3.rst |
 
-Signoff's power at its own corner and window is 67.8 mW in eco-2. Of that, 40.8 mW is the
-nine SRAM macros: 27.3 mW that their Liberty views state themselves (2.86 mW of internal
-power at the views' own access figures and 0.13 mW of leakage each) and 13.5 mW that signoff
-adds, 1.5 mW for each macro, from the specification's figure in the limits. The IR drop
-check took each SRAM at that sum, 4.49 to 4.66 mW, three times the specification's 1.5 mW,
-so its drop at the macros is pessimistic.
+Signoff's power at TT over the full-load window is 67.2 mW. Of that, 40.8 mW is the nine SRAM
+macros: what their Liberty views state themselves (about 2.86 mW of internal power at the
+views' own access figures and 0.13 mW of leakage each) and the 1.5 mW for each macro that
+signoff adds from the specification's figure in the limits. The IR drop check took each SRAM
+at that sum, about three times the specification's 1.5 mW, so its drop at the macros is
+pessimistic.
+
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on `44aff33` in 23 min.
 
 ## Open items
 
-- No clean `make signoff` has passed. clean-2 fails signoff's `electrical` (a tie net) and
-  `clocks` (port skew, clock transition at TT) and the own check `clock-rule` at the SRAM clock
-  pins (Status), and it does not fit the five-hour budget. Each needs a fix at its cause and a
-  new clean run.
-- The ECO's detailed route stopped on DRT-1231 twice in clean-2, on
-  `u_regs/cells[0].noise_floor_q[15]` (SE) and `u_regs/cells[0].active_b_q[52]` (D). Neither
-  net had been touched by the ECO, and no ECO cell stands next to either flop. The retry takes
-  the stopped net's wires off and starts again in a new session, which repeats every pass:
-  attempts 1 and 2 took 26 and about 45 minutes, and attempt 2 had reached 290 markers when it
-  stopped; attempt 3 converged in 54 min. Both pins had a preferred access point stored in
-  `eco.odb`. The cause of the lost access points is not known, and a retry that keeps the
-  router's progress is not written.
-- The detailed router's first pass is not in the low thousands: 27,965 markers in clean-2,
-  mostly end-of-line keep-out, shorts and spacing on M2 and M3. The route still converged in
-  seven passes and 1 h 35 min at 12 threads (peak 18.5 GB).
+- `make signoff` took 5 h 6 min 45 s, 6 min 45 s past the budget. The ECO's detailed route
+  stopped twice on DRT-1231 (about 37 min lost), and CI ran beside the first 23 minutes.
+  Three of the four stops in clean-2 and clean-3 were on scan-enable pins of flops that the ECO
+  had not touched, and one on a data pin. The router raises the error when none of a pin's
+  access points lies in the routing window that holds the net's kept wire. Taking the
+  scan-enable nets' wires off before the ECO route is the next step and has not been tried.
+  The retry itself works in the real flow, but repeats every pass.
+- The detailed router's first pass is not in the low thousands: 28,746 markers in clean-3,
+  mostly end-of-line keep-out, shorts and spacing on M2 and M3. The route converged in seven
+  passes and 1 h 38 min at 12 threads (peak 18.8 GB).
+- The copies of clock buffers for far registers keep the registers at their level in the tree,
+  but the copy's input wire makes some of them later: the worst setup path after global routing
+  launches through `clksplit_67`, 88 ps after the net above it, and setup after global routing
+  fell from +22.3 ps (clean-2) to +5.7 ps. The ECO and the route closed it (+40.9 ps at signoff).
 - signoff's `rtl` check proves every register of the current RTL except those fed by the
   suppression sums' carry-save words, where synthesis removes bits that it proves constant;
-  those two arrays stay under `[[retimed]]`, with the bridge's state machines, and 135 of
-  43,667 compare points rest on random cycles. Not registering the constant bits in the RTL
-  would remove the entry.
-- The clock rule `CLOCK_SPACING` (double spacing on M4 to M7) went through clean-2's detailed
-  route and the ECO with every clock net keeping it (2,139 nets). The own check `clock-rule`
-  fails on 4 M4 wires of three SRAM clock nets beside the macro pins (Status).
+  those two arrays stay under `[[retimed]]`, with the bridge's state machines. Not registering
+  the constant bits in the RTL would remove the entry.
 - Mutants 9, 19, 25 and 91 survive: 19 and 91 have proofs, 9 a proof under the plan's
   lane spacing, and 25 an exhaustive check of a C model (runs/mutants-2.rst). signoff still
   counts them as survivors. `make mutant-proofs` reruns the four checks and a failing control
   for each (tb/mutants, about 25 minutes, outside CI).
 - The scan shift simulation is zero-delay, with a 20 ps clock-to-output on the flop models,
   and the reset simulation covers both resets from time zero only (scripts' reports).
-- The SDC sets no slew limit on clock paths, so no own clock-slew check is run.
+- The SDC sets no slew limit on clock paths, so the flow does not see the clock transition
+  that signoff judges at TT.
 - signoff's DRC ran the deck on a sample of the die's windows, and leaves out markers in
   rules that stock blocks break too. The SRAM views are typical only, so paths and power
   that touch them are estimates.
-- The timing models of eco-2 are wrong. `flow/views.tcl` extracted the layout but never read
-  the parasitics into the timer, so every arc was timed on pin loads alone: the clock-tree
-  arcs were 84 to 93 ps short (154 to 269 ps at SS, against 247 to 354 ps with the wires), and
-  clock-to-output up to 197 ps short. Fixed in `419c8c6`. On eco-2's database the fixed
-  session gives register arrivals equal to signoff's once the port driver (44.5 ps at SS) is
-  added. doc/integration.rst and the integration trial's figures still come from the wrong
-  eco-2 views and are rewritten from the first clean layout.
-- The SDC views chose their reference registers on pin loads, not on the signoff
-  register (fixed in `3eed322`), and the ECO timed the ports against registers chosen the
-  same way (fixed in `58f3b81`). Both fixes came after clean-2's commit, so clean-2's ECO and
-  SDC views have the old behavior.
+- The views of clean-3 name the run `flow` (the build folder's name), since `make signoff`
+  was started without `FLOW_RUN`; they name commit `44aff33`.
 - The integration trial's egress hold figure is optimistic, since the timing model keeps one
   arrival per output, and the trial uses placement parasitics. The SDC views name internal
   pins as reference pins, so they serve the block's own timing, not a top that reads the
@@ -180,7 +133,7 @@ with pytest.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The notes for chip integration are in doc/integration.rst and the power report in
-doc/power.rst, both from run eco-2 for now.
+doc/power.rst, both still from run eco-2 at this commit; they are rewritten from clean-3.
 
 The test command of the landing checks is `make ci` (`.ci/run` installs pytest and runs
 it). Stages are redone when the content of their inputs changes.
