@@ -7,26 +7,20 @@ clocks, resets and scan ports on the north edge, and is fed by supply straps on 
 note gives what the top needs to place, route, time and power the block. The ports,
 registers and their behavior are in the Lemonra-PUCCH interface note.
 
-Every figure here is from run eco-2, the last layout that signed off (RTL ``5d92e79``, flow
-of commit ``b141069``, SIGNOFF PASS in both modes at SS, TT and FF). The report or check
-behind each figure is named beside it, so that a later run can replace them table by table.
-The RTL has since been revised, and a new run will change most of them.
-
-The Liberty models of eco-2, and the integration trial figures taken from them, are wrong. The
-view session extracted the layout but timed it on pin loads alone, without the extracted wires,
-so the clock-tree arcs are 84 to 93 ps short and clock-to-output up to 197 ps short at SS. The
-view flow is fixed, and the models and the trial are to be written again from the first clean
-layout. Until then the clock figures of section Clocks, which come from signoff, are the ones
-to use.
+Every figure here is from run clean-3, a ``make signoff`` from a clean checkout of commit
+``44aff33`` with the RTL as frozen at ``a7b08e5``. It gave SIGNOFF PASS (28 checks passed,
+both modes at SS, TT and FF), and every own check passed. The report or check behind each
+figure is named beside it.
 
 Views
 -----
 
-The views are written from the final database of the layout (``final/final.odb``). The
-views in the build name commit ``90a42ce-dirty`` and run eco-2 in their headers, because the
-view flow of that later commit wrote them again from the eco-2 database and added the
-shift-mode SDC and the headers. The hand-off check (``make views-check``) passes 43 of 43
-checks on them.
+The views are written from the final database of the layout (``final/final.odb``), and the
+timing models are timed on its extracted parasitics. Their headers name commit ``44aff33``
+and run ``flow``, not clean-3, because the view flow names the run after the build folder
+when no run name is given. The hand-off check (``make views-check``) passed 43 of 43 checks
+on them in clean-3. The view folder also holds two intermediate files of the view flow
+(``model.sdc`` and the ``.raw.lib`` models), which are not for the top.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +72,7 @@ Outline and pins
    :header-rows: 1
 
    * - item
-     - value (eco-2, LEF and DEF)
+     - value (clean-3, LEF and DEF)
    * - outline
      - 295.38 x 147.69 um (43,625 um2), CLASS BLOCK, origin 0 0
    * - core
@@ -138,10 +132,10 @@ that width.
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The block routes its signals on M2 to M7 and uses M8 and M9 for its grid only (signoff
-``routing`` found no net above M7 and no signal wire on M1, M8 or M9 in eco-2). The
-abstract obstructs M1 to M9 from x 1.08 to 294.30 um over the full height, so the top may
-route nothing over the block, on any layer. The two side strips of 1.08 um that the
+The block routes its signals on M2 to M7 and uses M8 and M9 for its grid only. In clean-3
+signoff's ``routing`` check found no net above M7, and its wire lengths on M1, M8 and M9 are
+zero. The abstract obstructs M1 to M9 from x 1.08 to 294.30 um over the full height, so the
+top may route nothing over the block, on any layer. The two side strips of 1.08 um that the
 obstruction leaves hold no shapes of the block, and they are too narrow to use.
 
 Clocks
@@ -151,9 +145,9 @@ Both clocks enter on the north edge, ``clk`` in the middle above the APB bridge 
 ``pclk`` 46 um west of it. The tree is built inside the block from a ``BUFx24`` root, and
 the clock gates each drive a tree of their own.
 
-Insertion delay is the mean clock arrival over the registers of each clock (13,964 on
-``clk``, 94 on ``pclk``), each register taken midway between its early and late arrival,
-with the ``BUFx4_ASAP7_75t_R`` driver of the SDC at the port.
+Insertion delay is the mean clock arrival over the register clock pins of each clock
+(13,930 on ``clk``, 94 on ``pclk``), with the ``BUFx4_ASAP7_75t_R`` driver of the SDC at the
+port.
 
 .. list-table::
    :header-rows: 1
@@ -166,76 +160,80 @@ with the ``BUFx4_ASAP7_75t_R`` driver of the SDC at the port.
      - port-register skew (ps)
    * - ``clk``
      - SS
-     - 337.1
-     - 297.7, 390.8
-     - 93.0
-     - 34.5
+     - 331.0
+     - 297.3, 385.0
+     - 87.7
+     - 29.9
    * - ``clk``
      - TT
-     - 250.5
-     - 223.2, 291.0
-     - 67.7
-     - 26.2
+     - 246.2
+     - 218.6, 290.7
+     - 72.1
+     - 21.8
    * - ``clk``
      - FF
-     - 202.3
-     - 180.7, 236.1
-     - 55.5
-     - 21.5
+     - 199.3
+     - 174.1, 240.2
+     - 66.1
+     - 18.2
    * - ``pclk``
      - SS
-     - 187.2
-     - 179.2, 189.7
-     - 10.4
-     - 8.0
+     - 180.7
+     - 169.5, 184.3
+     - 14.8
+     - 9.5
    * - ``pclk``
      - TT
-     - 136.2
-     - 131.2, 137.8
-     - 6.6
-     - 5.0
+     - 131.6
+     - 123.5, 134.6
+     - 11.1
+     - 6.7
    * - ``pclk``
      - FF
-     - 108.7
-     - 105.4, 110.0
-     - 4.6
-     - 3.3
+     - 104.9
+     - 98.1, 107.7
+     - 9.5
+     - 5.5
 
-Insertion and port-register skew come from signoff's ``clocks`` check of eco-2 at every
+Insertion and port-register skew come from signoff's ``clocks`` check of clean-3 at every
 corner. Skew and the range come from the register arrivals in signoff's timing reports of
-eco-2 at each corner, since the check states skew at SS only. The port-register skew is the
-spread of the 651 registers on ``clk`` ports (82 on ``pclk``) around the mean, against
-signoff's limit of 47 ps. The clock transition is judged at TT only, where it is 49.5 ps at
-worst on the 14,058 register clock pins (limit 60 ps). No clock transition is reported at SS
-or FF.
+clean-3 at each corner, since the check states skew at SS only. The port-register skew is the
+largest distance of the 650 registers on ``clk`` ports (82 on ``pclk``) from the mean, against
+signoff's limits of 47.05 ps on ``clk`` and 200 ps on ``pclk``. The clock transition is judged
+at TT only, where it is 51.4 ps at worst on the 14,024 register clock pins (limit 60 ps). No
+clock transition is reported at SS or FF.
 
 The block assumes the following at its clock ports:
 
 - Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R`` and carries 4 fF of load
   (SDC ``set_driving_cell`` and ``set_load``, and signoff's port settings, which name the same
-  driver and load). With it, the rising edge at the port has a transition of 73 to 78 ps at
-  SS, 48 to 50 ps at TT and 34 to 36 ps at FF (signoff timing reports, eco-2). The top should
-  deliver no slower edge.
+  driver and load). With it, the rising edge at the port has a transition of 73 to 78 ps on
+  ``clk`` and 65 to 70 ps on ``pclk`` at SS, 47 to 50 ps and 42 to 45 ps at TT, and 34 to
+  36 ps and 30 to 32 ps at FF (signoff timing reports, clean-3). The top should deliver no
+  slower edge.
 - Both clocks carry an uncertainty of 30 ps for setup and 8 ps for hold in both modes, which
   must cover the jitter and the top's skew against the block.
+- Both SDCs derate every cell and net delay by 0.95 early and 1.05 late, and the SRAM arcs by
+  0.90 and 1.10.
 - The SDC sets no clock latency and no slew limit on clock paths.
 
 The timing models see an ideal edge at the clock pins. Their clock-tree arcs reach the
-registers from 154.4 to 269.1 ps after ``clk`` at SS and 91.5 to 161.4 ps at FF (rising),
-and from 115.1 to 125.7 ps and 70.7 to 73.8 ps after ``pclk``. These lie 120 to 145 ps below
-signoff's register arrivals at SS, which is more than the driver's own delay (about 40 ps
-at the port), so the top should check its balance against the table above as well as
-against the models.
+registers from 245.2 to 348.8 ps after ``clk`` at SS and 153.8 to 228.4 ps at FF (rising),
+and from 126.0 to 148.0 ps and 80.9 to 94.7 ps after ``pclk``. Signoff's register arrivals
+lie 36 to 52 ps later on ``clk`` at SS and 12 to 20 ps later at FF. Most of that is the port
+driver, whose delay at the clock port is 36 to 42 ps at SS and 14 to 24 ps at FF in signoff's
+setup reports, and the rest is most likely the slower edge that the scalar arcs do not see. The
+top should check its balance against the table above as well as against the models.
 
 Port timing
 -----------
 
 Every port budget refers to the mean clock arrival of the block's registers. The SDC takes
-the clock pin of the register nearest that mean at every corner as the reference pin of its
-input and output delays (``at_mean_arrival``). An input delay is what the top may take from
-its launching register's clock to the block pin, and an output delay is what it may take
-from the block pin to its capturing register, setup included, with the top's interface
-registers clocked in step with the block's mean.
+the clock pin of the register nearest that mean as the reference pin of its input and output
+delays (``at_mean_arrival``). An input delay is what the top may take from its launching
+register's clock to the block pin, and an output delay is what it may take from the block
+pin to its capturing register, setup included, with the top's interface registers clocked in
+step with the block's mean.
 
 .. list-table::
    :header-rows: 1
@@ -288,33 +286,68 @@ registers clocked in step with the block's mean.
 
 In ``func``, ``clk`` runs at 941 ps and ``pclk`` at 4 ns. In ``shift`` both run at 10 ns.
 Paths between the two clocks are bounded to 941 ps and have no hold check. Every output
-comes straight from a register.
+comes straight from a register. The budgets are read from the SDC views of clean-3, and they
+equal those of the mode SDCs.
 
-The integration trial (``make integration-trial``) placed the views in a small top at SS and
-FF with a clock tree of its own, and timed one ingress and one egress path on placement
-parasitics. It ran on the views of the eco-2 layout as written at commit ``90a42ce-dirty``.
+The view session reads the SDC on the extracted wires at SS, so the reference pins of the
+SDC views are those of the slow corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (integration trial, eco-2 views)
+   * - view
+     - ``clk`` reference (mean at SS)
+     - ``pclk`` reference (mean at SS)
+   * - ``pucch_det_func.sdc``
+     - ``u_profile/snap_data[170]$_SDFF_PP0_/CLK`` (331.0 ps)
+     - ``u_bridge/apb_prdata[11]$_SDFF_PP0_/CLK`` (180.7 ps)
+   * - ``pucch_det_shift.sdc``
+     - ``u_regs/cells[1].active_b_enable_q$_DFF_P_/CLK`` (352.3 ps)
+     - ``u_bridge/_543_/CLK`` (171.6 ps)
+
+The functional registers are the ones that signoff took at SS in clean-3. Signoff chooses
+the ``clk`` register again at TT and FF, while the view keeps the SS one. In the shift mode
+signoff took the functional registers as well, so the means behind the shift view's
+references differ from signoff's by about 21 ps on ``clk`` and 9 ps on ``pclk``, which is
+small against the shift periods. The means are those printed by the SDC view sessions of
+clean-3.
+
+Integration trial
+~~~~~~~~~~~~~~~~~
+
+The integration trial (``make integration-trial``) placed clean-3's views in a small top at
+SS and FF with a clock tree of its own, and timed one ingress path (into ``ing_valid``) and
+one egress path (from ``eg_valid``) on placement parasitics. The top takes its period,
+uncertainty and derates from the functional SDC view. Both corners passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (integration trial, clean-3 views)
      - SS
      - FF
    * - ingress setup, hold slack (ps)
-     - +608.76, +104.79
-     - +728.86, +57.06
+     - +480.24, +206.48
+     - +664.01, +105.23
    * - egress setup, hold slack (ps)
-     - +717.93, +72.56
-     - +825.21, +12.56
+     - +592.58, +162.24
+     - +753.36, +68.37
    * - budget used, ingress and egress (ps of 376)
-     - 85.64, 15.50
-     - 42.24, 5.60
+     - 119.88, 15.74
+     - 57.20, 5.67
    * - the top's interface registers may move earlier, later (ps)
-     - 104.79, 72.56
-     - 57.06, 12.56
+     - 206.48, 162.24
+     - 105.23, 68.37
 
-The model has one arrival per output, the late one, so the egress hold slack is optimistic.
-The FF margin of 12.56 ps for a later top register is the smallest figure of the trial.
+At SS the top's tree clocks its two registers at 385.48 and 384.68 ps and the block's
+``clk`` pin at 57.37 ps, and the model places the block's registers 245.21 to 348.76 ps
+after that pin. The FF margin of 68.37 ps for a later top register is the smallest figure of
+the trial. It is an egress hold slack, and it is optimistic, because the model has one
+arrival per output, the late one.
+
+The trial shows the two boundary paths only as the model and the abstract present them.
+Paths inside the block come from the block's own signoff alone. The shift mode, the other
+ports, a routed top and the top's extraction are not tried.
 
 Resets and firmware
 -------------------
@@ -370,10 +403,10 @@ Power
      - 1.6 um, 40 um
 
 The straps run north and south from y 1.071 um to 146.88 um (``VDD``) and 146.619 um
-(``VSS``), so the two nets alternate 20 um apart. The grid script sets M8 and M9 to 1.6 um
-at a pitch of 40 um with an offset of 5.0 um, which puts the first strap's center 5.0 um
-from the core edge. Below the straps lie M8 at the same pitch, M7 (0.544 um, 10.8 um
-pitch), M6 and M5 (5.4 um pitch) and the M1 and M2 rails. The derivation is in the
+(``VSS``), so the two nets alternate 20 um apart (clean-3 LEF). The grid script sets M8 and
+M9 to 1.6 um at a pitch of 40 um with an offset of 5.0 um, which puts the first strap's
+center 5.0 um from the core edge. Below the straps lie M8 at the same pitch, M7 (0.544 um,
+10.8 um pitch), M6 and M5 (5.4 um pitch) and the M1 and M2 rails. The derivation is in the
 Lemonra-PUCCH plan, section Power grid. The top must feed every strap.
 
 The block's own static drop is measured from the M9 straps, each strap taken as an ideal
@@ -383,25 +416,26 @@ supply over its whole length, at 0.7 V.
    :header-rows: 1
 
    * - rail
-     - drop (signoff ``ir``, eco-2)
+     - drop (signoff ``ir``, clean-3)
      - budget
      - worst at
    * - ``VDD``
-     - 2.34% (16.4 mV)
+     - 2.28% (16.0 mV)
      - 3% (21 mV)
      - ``u_bank_a0/u_macro`` (9.44, 37.39)
    * - ``VSS``
-     - 1.89% (13.2 mV)
+     - 1.91% (13.4 mV)
      - 3% (21 mV)
      - ``u_bank_a2/u_macro`` (106.32, 37.01)
 
 Any drop in the top's grid up to the straps adds to these figures.
 
-The specification takes each SRAM at 1.5 mW while it is enabled. Signoff adds that 1.5 mW to
-each SRAM view's own power, which is 2.98 to 3.17 mW at TT in its workload window, so its
-power check counts 40.8 mW for the nine SRAMs out of 67.8 mW for the block (eco-2), and its IR
-check takes each SRAM at 4.48 to 4.67 mW. The standard-cell power in each workload window is
-in the Lemonra-PUCCH power report. The timing models carry no power.
+The specification takes each SRAM at 1.5 mW while it is enabled, and signoff's limits give
+the same 1.5 mW for both SRAM types. Signoff adds that 1.5 mW to each SRAM view's own power,
+which is 2.98 to 3.20 mW at TT in its workload window. Its power check therefore counts
+40.8 mW for the nine SRAMs out of 67.2 mW for the block, and its IR check takes each SRAM at
+4.48 to 4.70 mW (signoff ``power`` and ``ir``, clean-3). The standard-cell power in each
+workload window is in the Lemonra-PUCCH power report. The timing models carry no power.
 
 Scan
 ----
@@ -421,61 +455,46 @@ so a chain of odd length returns its data inverted at ``scan_out``.
      - ``pclk``
      - 88
      - true
-   * - 1, 2, 3
+   * - 1, 2, 4, 6
      - ``clk``
-     - 1,994 each
-     - true
-   * - 4
-     - ``clk``
-     - 1,995
+     - 1,989 each
      - inverted
-   * - 5, 6
+   * - 3, 5, 7
      - ``clk``
-     - 1,994 each
+     - 1,990 each
      - true
-   * - 7
-     - ``clk``
-     - 1,995
-     - inverted
 
-The lengths are those that the clock-tree stage prints (14,048 flops in all), and the own
-check ``scan-shift`` flushed all eight chains on the final netlist of eco-2 over 10,455
-cycles at 10 ns with the polarities above. The reset synchronizers stay out of the chains.
+The lengths are those that the clock-tree stage of clean-3 prints (14,014 flops in all). The
+own check ``scan-shift`` flushed all eight chains on the final netlist of clean-3 over
+10,430 cycles at 10 ns with the polarities above. The reset synchronizers stay out of the
+chains.
 
 - ``scan_en`` = 1 selects the scan inputs of every flop and forces every clock gate open
   (it is their test enable).
 - ``scan_mode`` = 1 makes each reset synchronizer pass its reset pin straight through, so the
   tester controls the resets during capture.
 - Shift runs at 100 MHz on both clocks, with 3 ns of each cycle for the tester each way. The
-  shift mode signed off with +476.5 ps of setup slack at SS and +5.2 ps of hold slack at FF
-  (signoff ``slack``, eco-2).
+  shift mode signed off with +551.5 ps of setup slack at SS and +4.9 ps of hold slack at FF
+  (signoff ``slack``, clean-3).
 - In functional mode the top must hold ``scan_en`` and ``scan_mode`` at 0.
 
 Known limits
 ------------
 
-The open items of the project overview (Lemonra-PUCCH, section Open items) that hold for the
-eco-2 layout are, in short:
+The open items that bear on integration are, in short:
 
-- The locked planned size of 104,000 cells is twice the requirements' estimate, and stands
-  as a pending row.
-- The ECO's detailed route took the clock tree's double-spacing rule off its 283 nets.
-  Moved wires may have default spacing, and neither crosstalk nor the spacing left was
-  measured.
-- The ECO route's retry after DRT-1231 has run only with a stub router. Run eco-2 started
-  its retry from a probe script.
-- signoff's ``rtl`` check could not pair 1,547 points in the lanes' and the IDFT's register
-  arrays, which are listed as retimed, so their fan-out rests on random cycles.
-- Idle power is 15.6% of full load against the 16% limit, and most of it is clock power.
-- The hold repair added 5,717 buffers, mostly on SRAM write data and scan inputs.
-- Mutants 9, 19, 25 and 91 survive in signoff, each with a proof or an exhaustive check of
-  its own.
-- The scan shift simulation is zero-delay, and the reset simulation starts both resets from
-  time zero only.
-- The SDC sets no slew limit on clock paths, so no own clock-slew check runs.
+- The SRAM views are typical only, and signoff adds a flat figure from its limits to their
+  power, so paths, power and IR drop at the macros are estimates.
+- The integration trial uses placement parasitics, and its egress hold figure is optimistic.
+  The SDC views name internal pins as reference pins, so they serve the block's own timing,
+  not a top that reads the Liberty models.
+- The SDC sets no slew limit on clock paths, and only signoff judges the clock transition,
+  at TT.
 - signoff's DRC ran on a sample of the die's windows and leaves out the rules that stock
-  blocks break. The SRAM views are typical only.
-- No integration tool of the SoC has read the views, and the timing models leave out the
-  driving cell. A shift-mode SDC view has since been written from the same layout.
-- The layout was built stage by stage with restarts, and ``make signoff`` has not run from a
-  clean checkout.
+  blocks break.
+- signoff's ``rtl`` check leaves the suppression sums' carry-save arrays to random cycles,
+  four mutants survive in signoff with checks of their own, and the scan and reset
+  simulations are of limited scope.
+- The views name run ``flow`` instead of clean-3.
+
+The full list is kept in the project overview (Lemonra-PUCCH, section Open items).

@@ -4,31 +4,34 @@ Lemonra-PUCCH power
 ``pucch_det`` draws most of its standard-cell power in the two lanes and the clock tree.
 The specification limits power in two lighter windows of the workload against full load.
 Idle must stay at most 16% of full load, and one cell at a third of full RB load with
-suppression bypassed at most 40% (Lemonra-PUCCH plan, section Power). The own check
+suppression bypassed at most 40% (Lemonra-PUCCH plan, section Power). The check
 ``power-windows`` (``make power-windows``) judges both limits on the final layout, and it
-passed on run eco-2. The split by unit below judges nothing and is given for information.
+passed on run clean-3. The split by unit below judges nothing and is given for information.
 
-Every figure here is from run eco-2 (RTL ``5d92e79``, layout and flow of commit
-``b141069``), the last layout that signed off. The RTL has since been revised, so a new run
-will replace all of them.
+Every figure here is from run clean-3, which is ``make signoff`` from a fresh clone of commit
+``44aff33``. That run signed off.
 
 Method
 ------
 
 - The bench run ``test=workload`` on the RTL prints the bounds of three windows, and the
   netlist run must print them unchanged.
-- Verilator simulates the final netlist of eco-2 in that run, with cell models built from
+- Verilator simulates the final netlist of clean-3 in that run, with cell models built from
   the functions of the TT Liberty, and writes one SAIF file per window. Each net gets its
   toggle density and duty from it.
-- OpenROAD reads the final database, the extracted parasitics of the eco-2 layout, the TT
-  Liberty (0.7 V, 25 C) and ``constraints/func.sdc``, sets each net's activity and reports
-  power. The simulation annotates 360,706 pins, and 1,262 are left to propagation.
+- OpenROAD reads the final database, the extracted parasitics of the clean-3 layout (the SPEF
+  of the hand-off views), the TT Liberty (0.7 V, 25 C) and ``constraints/func.sdc``, sets
+  each net's activity and reports power. The simulation annotates 359,237 pins, and 1,273
+  are left to propagation.
 - The simulation has no cell delays, so glitch power is left out.
 
 OpenSTA splits the standard cells into three groups. The clock group holds every cell whose
 outputs are all clocks (tree buffers and clock gates), the register group the other cells
 with state, and the combinational group the rest. The three groups add up to the total, and
 leakage is part of each of them. The SRAM macros are counted apart (see `SRAMs`_).
+
+``power-windows`` prints the register and combinational groups to three significant digits
+only. We take those two columns from the unit split, whose design totals equal the check's.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +52,7 @@ leakage is part of each of them. The SRAM macros are counted apart (see `SRAMs`_
 Results
 -------
 
-.. list-table:: Standard-cell power at TT, run eco-2 (own check ``power-windows``)
+.. list-table:: Standard-cell power at TT, run clean-3 (``power-windows``)
    :header-rows: 1
 
    * - window
@@ -60,28 +63,28 @@ Results
      - leakage (mW)
      - of full load
    * - full
-     - 26.874
-     - 7.807
-     - 6.689
-     - 12.379
-     - 0.268
+     - 26.265
+     - 7.700
+     - 6.581
+     - 11.985
+     - 0.273
      - 100%
    * - partial
-     - 6.823
-     - 3.517
-     - 1.746
-     - 1.562
-     - 0.312
-     - 25.4%
+     - 6.068
+     - 3.084
+     - 1.472
+     - 1.514
+     - 0.325
+     - 23.1%
    * - idle
-     - 4.194
-     - 2.879
-     - 1.028
-     - 0.288
-     - 0.347
-     - 15.6%
+     - 3.397
+     - 2.379
+     - 0.716
+     - 0.303
+     - 0.360
+     - 12.9%
 
-.. list-table:: Limits, run eco-2 (own check ``power-windows``)
+.. list-table:: Limits, run clean-3 (``power-windows``)
    :header-rows: 1
 
    * - window
@@ -89,28 +92,38 @@ Results
      - limit
      - result
    * - idle
-     - 15.6%
+     - 12.9%
      - 16%
      - pass
    * - partial
-     - 25.4%
+     - 23.1%
      - 40%
      - pass
 
-The idle margin is 0.4 points, about 0.11 mW. Clock power is 2.88 mW of the 4.19 mW idle
-figure, so the idle share follows the tree and the ungated flops far more than the lanes.
+The idle margin is 3.1 points, about 0.81 mW, and the partial margin 16.9 points. Clock power
+is 2.38 mW of the 3.40 mW idle figure, so the idle share follows the tree and the ungated
+flops far more than the lanes.
+
+Leakage rises from 0.273 mW at full load to 0.360 mW in idle. The TT Liberty gives each cell's
+leakage per input state, and the states held in idle leak more than the mix at full load.
 
 Units
 -----
 
 Each standard cell is assigned by the prefix of its instance name. The clock-tree row holds
-the tree's buffers, delay buffers and dummy loads (``clkbuf_*``, ``delaybuf_*``,
-``clkload*``), the SRAM clock buffers among them, while each clock gate counts with its unit.
-Hold and repair buffers count with the unit whose prefix they carry, and those that the flow
-placed at the top level have a row of their own, as have the port buffers (``input*``,
-``output*``).
+the cells that the tree stage placed at the top level: the tree's buffers, the buffer copies
+made for far registers, delay buffers and dummy loads (``clkbuf_*``, ``clksplit_*``,
+``delaybuf_*``, ``clkload*``), the nine SRAM clock buffers among them. The flow also placed
+18 delay buffers inside units (``u_regs/delaybuf_0_clk``, for example), and these
+count with their unit, as every clock gate does. Hold and repair buffers count with the unit
+whose prefix they carry, and those that the flow placed at the top level have a row of their
+own, as have the port buffers (``input*``, ``output*``).
 
-.. list-table:: Standard-cell power by unit at TT, run eco-2 (``scripts/power_units.tcl``)
+The split was run with ``scripts/power_units.tcl`` of commit ``5ba70c5``, the first version
+that counts the ``clksplit_*`` copies with the clock tree. The version of ``44aff33`` would
+put them in the top-level row.
+
+.. list-table:: Standard-cell power by unit at TT, run clean-3 (``scripts/power_units.tcl``)
    :header-rows: 1
 
    * - unit
@@ -120,71 +133,71 @@ placed at the top level have a row of their own, as have the port buffers (``inp
      - idle (mW)
      - of idle
    * - ``lanes[1]``
-     - 8.964
-     - 33.4%
-     - 1.348
-     - 0.408
-     - 9.7%
+     - 8.720
+     - 33.2%
+     - 1.237
+     - 0.322
+     - 9.5%
    * - ``lanes[0]``
-     - 8.759
-     - 32.6%
-     - 1.324
-     - 0.412
-     - 9.8%
+     - 8.591
+     - 32.7%
+     - 1.219
+     - 0.314
+     - 9.2%
    * - clock tree
-     - 7.413
-     - 27.6%
-     - 3.173
-     - 2.544
-     - 60.7%
+     - 7.292
+     - 27.8%
+     - 2.732
+     - 2.038
+     - 60.0%
    * - ``u_ingress``
-     - 0.374
+     - 0.373
      - 1.4%
-     - 0.192
-     - 0.157
-     - 3.7%
+     - 0.177
+     - 0.139
+     - 4.1%
    * - ``u_sched``
-     - 0.325
-     - 1.2%
-     - 0.127
-     - 0.088
-     - 2.1%
+     - 0.329
+     - 1.3%
+     - 0.130
+     - 0.091
+     - 2.7%
    * - ``u_profile``
-     - 0.294
-     - 1.1%
-     - 0.113
-     - 0.070
-     - 1.7%
+     - 0.303
+     - 1.2%
+     - 0.116
+     - 0.071
+     - 2.1%
    * - ``u_regs``
-     - 0.271
-     - 1.0%
-     - 0.270
-     - 0.270
-     - 6.4%
-   * - ``u_detect``
-     - 0.206
-     - 0.8%
-     - 0.198
-     - 0.200
-     - 4.8%
+     - 0.243
+     - 0.9%
+     - 0.243
+     - 0.243
+     - 7.1%
    * - top-level hold and repair buffers
-     - 0.161
+     - 0.180
+     - 0.7%
+     - 0.031
+     - 0.002
+     - 0.0%
+   * - ``u_detect``
+     - 0.145
      - 0.6%
-     - 0.026
-     - 0.001
-     - 0.0%
-   * - bank wrappers (``u_bank_*``)
-     - 0.046
-     - 0.2%
-     - 0.008
-     - 0.000
-     - 0.0%
+     - 0.134
+     - 0.134
+     - 4.0%
    * - ``u_bridge``
      - 0.040
+     - 0.2%
+     - 0.040
+     - 0.040
+     - 1.2%
+   * - bank wrappers (``u_bank_*``)
+     - 0.029
      - 0.1%
-     - 0.040
-     - 0.040
-     - 1.0%
+     - 0.005
+     - 0.000
+     - 0.0%
    * - port buffers
      - 0.018
      - 0.1%
@@ -198,7 +211,7 @@ placed at the top level have a row of their own, as have the port buffers (``inp
      - 0.004
      - 0.1%
 
-.. list-table:: Idle window by unit and group, run eco-2 (``scripts/power_units.tcl``)
+.. list-table:: Idle window by unit and group, run clean-3 (``scripts/power_units.tcl``)
    :header-rows: 1
 
    * - unit
@@ -208,105 +221,124 @@ placed at the top level have a row of their own, as have the port buffers (``inp
      - combinational (mW)
      - leakage (mW)
    * - clock tree
-     - 2.544
-     - 2.544
+     - 2.038
+     - 2.038
      - 0
      - 0
-     - 0.026
-   * - ``lanes[0]``
-     - 0.412
-     - 0.079
-     - 0.255
-     - 0.079
-     - 0.089
+     - 0.027
    * - ``lanes[1]``
-     - 0.408
-     - 0.070
-     - 0.255
-     - 0.082
-     - 0.093
+     - 0.322
+     - 0.097
+     - 0.126
+     - 0.099
+     - 0.110
+   * - ``lanes[0]``
+     - 0.314
+     - 0.104
+     - 0.126
+     - 0.084
+     - 0.095
    * - ``u_regs``
-     - 0.270
-     - 0.127
+     - 0.243
+     - 0.100
      - 0.121
      - 0.022
      - 0.029
-   * - ``u_detect``
-     - 0.200
-     - 0.003
-     - 0.123
-     - 0.074
-     - 0.080
    * - ``u_ingress``
-     - 0.157
-     - 0.022
+     - 0.139
+     - 0.004
      - 0.133
      - 0.002
      - 0.003
+   * - ``u_detect``
+     - 0.134
+     - 0.004
+     - 0.068
+     - 0.062
+     - 0.068
    * - the other rows together
-     - 0.204
+     - 0.209
      - 0.033
      - 0.140
-     - 0.029
-     - 0.029
+     - 0.035
+     - 0.030
 
 What the tables show:
 
-- At full load the two lanes take 17.7 mW, two thirds of the total, and 11.7 mW of it is
+- At full load the two lanes take 17.3 mW, two thirds of the total, and 11.3 mW of it is
   combinational (the suppression products, the squares and the IDFT).
-- The clock tree falls from 7.41 mW at full load to 2.54 mW at idle, as the gated trees stop.
-  What remains is the ungated top of the tree and the leaves of the ungated flops, 61% of the
+- The clock tree falls from 7.29 mW at full load to 2.04 mW in idle, as the gated trees stop.
+  What remains is the ungated top of the tree and the leaves of the ungated flops, 60% of the
   idle figure.
-- ``u_regs`` draws 0.27 mW in every window. Nearly half of it is its clock gates, which see
-  every ``clk`` edge, and most of the rest its flops on the ungated clock.
-- In idle each lane keeps 0.26 mW in registers, mostly the valid pipelines and enable flops
-  that stay on the ungated clock.
+- ``u_regs`` draws 0.243 mW in every window, 0.100 mW of it in the clock group and 0.121 mW
+  in registers. The clock group is its five delay buffers and its 57 clock gates, and
+  signoff's instance table for the full window puts 0.076 mW in the buffers and 0.021 mW in
+  the gates. The register figure does not change with the load, so it comes from flops on
+  the ungated clock and from leakage.
+- Each lane's clock group stays between 0.097 and 0.134 mW in every window. Signoff's table
+  puts 0.085 mW (``lanes[1]``) and 0.092 mW (``lanes[0]``) of it in the delay buffers inside
+  the lane.
+- In idle each lane keeps 0.126 mW in registers. The gated registers see no clock edge then,
+  so this is the flops that stay on the ungated clock (valid pipelines and enable flops) and
+  the registers' leakage.
+- ``u_detect`` changes little between windows (0.145, 0.134 and 0.134 mW), and half of its
+  idle figure is leakage.
 
-The units add up to the design's total within 0.03% in every window, and each group within
-0.1%, which the script checks. The residue is the design total's summation in single
-precision. The script ran on the parasitics that the view flow wrote again from the eco-2
-database (commit ``90a42ce-dirty``), and its design totals equal those of the own check to
-the last printed digit.
+The script checks in every window that the units add up to the design's total, and each of
+the three groups to the design's group, within 0.1% of the total. The design total is summed
+in single precision, which is why the bound is not tighter. The script ran on the views' SPEF
+of clean-3, the file that ``power-windows`` read, and its design totals equal those of the
+check to the last printed digit.
 
 SRAMs
 -----
 
-The specification takes each SRAM at 1.5 mW while it is enabled. Weighted by the duty of
-each macro's chip enable (``ce_in``) in the same activity, the nine SRAMs come to the
-figures below. With all nine enabled in every cycle they would take 13.5 mW.
+The specification takes each SRAM at 1.5 mW while it is enabled (Lemonra-PUCCH plan, section
+Power). Weighted by the duty of each macro's chip enable (``ce_in``) in the same activity, the
+nine SRAMs come to the figures below. With all nine enabled in every cycle they would take
+13.5 mW.
 
-.. list-table:: SRAM power, run eco-2 (``scripts/power_units.tcl`` and own check ``power-windows``)
+.. list-table:: SRAM power, run clean-3 (``scripts/power_units.tcl`` and ``power-windows``)
    :header-rows: 1
 
    * - window
      - 1.5 mW while enabled (mW)
      - SRAM views' own (mW)
    * - full
-     - 2.27
-     - 26.91
+     - 2.267
+     - 26.906
    * - partial
-     - 0.38
-     - 26.89
+     - 0.378
+     - 26.891
    * - idle
-     - 0.00
-     - 26.89
+     - 0.000
+     - 26.888
 
-The SRAM views' own power is nearly all internal power on their clock pins, which does not
-depend on the enable, so it is the same in every window. The own check leaves it out of the
-shares. signoff's power check adds a flat 1.5 mW to each view's own power and counts 40.8 mW
-for the SRAMs in its own full-load window (67.8 mW for the block, run eco-2).
+The SRAM views' own power is nearly all internal power on their clock pins (25.7 mW), which
+does not depend on the enable, so it is the same in every window. The rest is leakage,
+1.16 mW for the nine. ``power-windows`` leaves the SRAMs out of the shares.
+
+Signoff's power check measures the block in mode ``func`` at TT over 5,521 to 14,458 ns of
+``test=workload``, which is the full window, with its own netlist simulation and its own
+extraction. On clean-3 it annotated all 358,584 pins and reported 67.20 mW for the block
+(``power_mw``), of which 40.75 mW are the SRAMs (``macro_power_mw``). That SRAM figure is the
+views' own power in its run (27.25 mW) plus a flat 1.5 mW for each of the nine macros
+(``macro_mw`` in the signoff limits). The other 26.45 mW are the standard cells (clock
+7.80 mW, sequential 6.54 mW, combinational 12.11 mW), 0.7% above the full window of
+``power-windows``.
 
 Running it again
 ----------------
 
-The own check writes the activity of each window into ``build/power/saif``, and the unit
-split reads it there::
+The check writes the activity of each window into ``build/power/saif``, and the unit split
+reads it there::
 
    make power-windows
    openroad -no_init -exit scripts/power_units.tcl
 
 The script takes the final database, the views' SPEF and ``constraints/func.sdc`` unless
 ``POWER_DB``, ``POWER_SPEF``, ``POWER_SDC`` or ``POWER_ACTIVITY_DIR`` name others, runs on 2
-threads (``POWER_THREADS``), and writes its table to ``build/power_units/units.tsv``. It
-prints ``POWER UNITS PASS``, or a FAIL line with its reason when a file, an activity line,
-a net or an instance cannot be accounted for. On eco-2 it took about 4 minutes and 2.5 GB.
+threads (``POWER_THREADS``), and writes its table to ``build/power_units/units.tsv`` or to
+``POWER_TABLE``. It prints ``POWER UNITS PASS``, or a FAIL line with its reason when a file,
+an activity line, a net or an instance cannot be accounted for. On clean-3 it took 5 minutes
+and 2.5 GB.

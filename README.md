@@ -106,7 +106,13 @@ CI (`.ci/run` in a fresh clone with an empty HOME) passed on `44aff33` in 23 min
   pins as reference pins, so they serve the block's own timing, not a top that reads the
   Liberty models.
 - scripts/power_units.tcl repeats the activity annotation of scripts/power_windows.tcl
-  instead of sharing it.
+  instead of sharing it, and its clock-tree row matches delay buffers only at the top level:
+  18 of the 40 `delaybuf` cells sit inside units and count there (about 0.28 mW in signoff's
+  full-load window).
+- The shift-mode SDC view takes its reference registers from the view session
+  (`u_regs/cells[1].active_b_enable_q`, mean 352.3 ps at SS), while signoff's shift mode
+  uses the functional ones (mean 331.0 ps), 21 ps apart on `clk` at a 10 ns period. Each SDC
+  view keeps the SS reference register at TT and FF, where signoff picks others.
 
 ## Building and testing
 
@@ -133,7 +139,9 @@ with pytest.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The notes for chip integration are in doc/integration.rst and the power report in
-doc/power.rst, both still from run eco-2 at this commit; they are rewritten from clean-3.
+doc/power.rst, both from run clean-3. The integration trial on clean-3's views passed at SS
+and FF (ingress setup +480.2 ps and hold +206.5 ps at SS, egress setup +592.6 ps and hold
++162.2 ps; doc/integration.rst, section Integration trial).
 
 The test command of the landing checks is `make ci` (`.ci/run` installs pytest and runs
 it). Stages are redone when the content of their inputs changes.
