@@ -389,6 +389,18 @@ The power-windows table at TT (mW)::
    partial       6.068      3.731      2.012      0.325      3.084     26.891    23.1%
    idle          3.397      2.083      0.954      0.360      2.379     26.888    12.9%
 
+Release run
+-----------
+
+``signoff run signoff/pucch_det.toml --release`` ran in the same clone on the same build folder
+after ``make signoff``, into a folder of its own, and passed in 41 min 14 s::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pucch_det: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with the ``runs/signoff.csv`` that clean-3 wrote.
+``signoff lock`` in the project passed (LOCK PASS), since the clone has no locked copy beside it.
+
 What was not met or not checked
 -------------------------------
 

@@ -68,6 +68,18 @@ pessimistic.
 
 CI (`.ci/run` in a fresh clone with an empty HOME) passed on `44aff33` in 23 min.
 
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`, on the commit that adds this section. Its RTL,
+constraints and flow are those of commit `44aff33`, from which run clean-3 was made
+(runs/clean-3.rst): `make signoff` from a clean checkout with an empty build folder gave
+SIGNOFF PASS with every own check passed, and `signoff run signoff/pucch_det.toml --release`
+on that build then passed with nothing open (29 checks passed, the record check against
+`runs/signoff.csv` among them). The hand-off views are those of clean-3 (`make views`;
+doc/integration.rst), and they name commit `44aff33` and run `flow`. The one requirement that
+the release does not meet is the five-hour budget of `make signoff`, missed by 6 min 45 s
+(Open items).
+
 ## Open items
 
 - `make signoff` took 5 h 6 min 45 s, 6 min 45 s past the budget. The ECO's detailed route
