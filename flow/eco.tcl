@@ -92,6 +92,22 @@ foreach inst [$block getInsts] {
     dict set dirty_nets $net_name 1
   }
 }
+# Three of the four DRT-1231 stops of the ECO route in clean-2 and clean-3 came on scan-enable pins
+# of flops that the ECO had not touched, and each cost an attempt. The router stops when a kept wire
+# brings a pin into a routing window that holds none of its access points, so every net that
+# reaches a scan-enable pin is routed again here.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      if {![dict exists $dirty_nets [$net getName]]} { incr scan_enable_nets }
+      dict set dirty_nets [$net getName] 1
+      break
+    }
+  }
+}
+puts "ECO scan-enable nets routed again $scan_enable_nets"
+
 set rerouted 0
 foreach net_name [dict keys $dirty_nets] {
   set net [$block findNet $net_name]

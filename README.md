@@ -86,8 +86,10 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
   stopped twice on DRT-1231 (about 37 min lost), and CI ran beside the first 23 minutes.
   Three of the four stops in clean-2 and clean-3 were on scan-enable pins of flops that the ECO
   had not touched, and one on a data pin. The router raises the error when none of a pin's
-  access points lies in the routing window that holds the net's kept wire. Taking the
-  scan-enable nets' wires off before the ECO route is the next step and has not been tried.
+  access points lies in the routing window that holds the net's kept wire. Since the commit
+  after the `v1.0` tag, the ECO routes every net that reaches a scan-enable pin again (237
+  nets more on clean-3's routed layout, 1,006 in all against 769). That change has run through
+  the ECO stage only, not through a detailed route, so whether it removes the stops is open.
   The retry itself works in the real flow, but repeats every pass.
 - The detailed router's first pass is not in the low thousands: 28,746 markers in clean-3,
   mostly end-of-line keep-out, shorts and spacing on M2 and M3. The route converged in seven
