@@ -111,17 +111,17 @@ Units
 -----
 
 Each standard cell is assigned by the prefix of its instance name. The clock-tree row holds
-the cells that the tree stage placed at the top level: the tree's buffers, the buffer copies
-made for far registers, delay buffers and dummy loads (``clkbuf_*``, ``clksplit_*``,
-``delaybuf_*``, ``clkload*``), the nine SRAM clock buffers among them. The flow also placed
-18 delay buffers inside units (``u_regs/delaybuf_0_clk``, for example), and these
-count with their unit, as every clock gate does. Hold and repair buffers count with the unit
-whose prefix they carry, and those that the flow placed at the top level have a row of their
-own, as have the port buffers (``input*``, ``output*``).
+the tree's buffers, the buffer copies made for far registers, the delay buffers and the dummy
+loads (``clkbuf_*``, ``clksplit_*``, ``delaybuf_*``, ``clkload*``), the nine SRAM clock
+buffers among them. The tree stage placed 18 of the 40 delay buffers inside units
+(``u_regs/delaybuf_0_clk``, for example), and they count with the tree as well. The clock
+gates count with their unit. Hold and repair buffers count with the unit whose prefix they
+carry, and those that the flow placed at the top level have a row of their own, as have the
+port buffers (``input*``, ``output*``).
 
-The split was run with ``scripts/power_units.tcl`` of commit ``5ba70c5``, the first version
-that counts the ``clksplit_*`` copies with the clock tree. The version of ``44aff33`` would
-put them in the top-level row.
+The split was run with the version of ``scripts/power_units.tcl`` that shares its annotation
+with ``power-windows`` (``scripts/power_activity.tcl``) and counts every delay buffer with the
+tree, on clean-3's final database, views' SPEF and activity.
 
 .. list-table:: Standard-cell power by unit at TT, run clean-3 (``scripts/power_units.tcl``)
    :header-rows: 1
@@ -133,23 +133,23 @@ put them in the top-level row.
      - idle (mW)
      - of idle
    * - ``lanes[1]``
-     - 8.720
-     - 33.2%
-     - 1.237
-     - 0.322
-     - 9.5%
+     - 8.635
+     - 32.9%
+     - 1.151
+     - 0.237
+     - 7.0%
    * - ``lanes[0]``
-     - 8.591
-     - 32.7%
-     - 1.219
-     - 0.314
-     - 9.2%
+     - 8.499
+     - 32.4%
+     - 1.126
+     - 0.222
+     - 6.5%
    * - clock tree
-     - 7.292
-     - 27.8%
-     - 2.732
-     - 2.038
-     - 60.0%
+     - 7.574
+     - 28.8%
+     - 3.015
+     - 2.321
+     - 68.3%
    * - ``u_ingress``
      - 0.373
      - 1.4%
@@ -157,29 +157,29 @@ put them in the top-level row.
      - 0.139
      - 4.1%
    * - ``u_sched``
-     - 0.329
-     - 1.3%
-     - 0.130
-     - 0.091
-     - 2.7%
-   * - ``u_profile``
-     - 0.303
+     - 0.315
      - 1.2%
      - 0.116
-     - 0.071
-     - 2.1%
-   * - ``u_regs``
-     - 0.243
-     - 0.9%
-     - 0.243
-     - 0.243
-     - 7.1%
+     - 0.077
+     - 2.3%
+   * - ``u_profile``
+     - 0.290
+     - 1.1%
+     - 0.102
+     - 0.057
+     - 1.7%
    * - top-level hold and repair buffers
      - 0.180
      - 0.7%
      - 0.031
      - 0.002
      - 0.0%
+   * - ``u_regs``
+     - 0.166
+     - 0.6%
+     - 0.166
+     - 0.166
+     - 4.9%
    * - ``u_detect``
      - 0.145
      - 0.6%
@@ -221,26 +221,26 @@ put them in the top-level row.
      - combinational (mW)
      - leakage (mW)
    * - clock tree
-     - 2.038
-     - 2.038
+     - 2.321
+     - 2.321
      - 0
      - 0
      - 0.027
    * - ``lanes[1]``
-     - 0.322
-     - 0.097
+     - 0.237
+     - 0.011
      - 0.126
      - 0.099
      - 0.110
    * - ``lanes[0]``
-     - 0.314
-     - 0.104
+     - 0.222
+     - 0.011
      - 0.126
      - 0.084
      - 0.095
    * - ``u_regs``
-     - 0.243
-     - 0.100
+     - 0.166
+     - 0.023
      - 0.121
      - 0.022
      - 0.029
@@ -257,27 +257,22 @@ put them in the top-level row.
      - 0.062
      - 0.068
    * - the other rows together
-     - 0.209
-     - 0.033
+     - 0.181
+     - 0.005
      - 0.140
      - 0.035
      - 0.030
 
 What the tables show:
 
-- At full load the two lanes take 17.3 mW, two thirds of the total, and 11.3 mW of it is
+- At full load the two lanes take 17.1 mW, two thirds of the total, and 11.3 mW of it is
   combinational (the suppression products, the squares and the IDFT).
-- The clock tree falls from 7.29 mW at full load to 2.04 mW in idle, as the gated trees stop.
-  What remains is the ungated top of the tree and the leaves of the ungated flops, 60% of the
-  idle figure.
-- ``u_regs`` draws 0.243 mW in every window, 0.100 mW of it in the clock group and 0.121 mW
-  in registers. The clock group is its five delay buffers and its 57 clock gates, and
-  signoff's instance table for the full window puts 0.076 mW in the buffers and 0.021 mW in
-  the gates. The register figure does not change with the load, so it comes from flops on
-  the ungated clock and from leakage.
-- Each lane's clock group stays between 0.097 and 0.134 mW in every window. Signoff's table
-  puts 0.085 mW (``lanes[1]``) and 0.092 mW (``lanes[0]``) of it in the delay buffers inside
-  the lane.
+- The clock tree falls from 7.57 mW at full load to 2.32 mW in idle, as the gated trees stop.
+  What remains is the ungated top of the tree, the delay buffers and the leaves of the
+  ungated flops, 68% of the idle figure.
+- ``u_regs`` draws 0.166 mW in every window, 0.121 mW of it in registers and 0.023 mW in
+  its 57 clock gates. The register figure does not change with the load, so it comes from
+  flops on the ungated clock and from leakage.
 - In idle each lane keeps 0.126 mW in registers. The gated registers see no clock edge then,
   so this is the flops that stay on the ungated clock (valid pipelines and enable flops) and
   the registers' leakage.

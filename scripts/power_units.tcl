@@ -32,19 +32,10 @@ if {[lindex $windows 0] ne "full"} {
 }
 set_thread_count [setting POWER_THREADS 2]
 
-# LIBRARIES
-# The same TT views as the own check power-windows, so that the totals can be compared with its report.
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*]
-    if {[llength $found] != 1} {
-      stop "no single TT library for $group $vt"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+# The same TT views and annotation as the own check power-windows, so that the totals can be compared
+# with its report.
+source [file dirname [info script]]/power_activity.tcl
+read_tt_libraries $platform
 
 # DESIGN
 read_db $db_path
@@ -63,10 +54,11 @@ puts "parasitics $spef_path"
 
 # UNITS
 # The first pattern that matches an instance name assigns it. Clock-tree cells carry the name of the
-# net they drive, which can hold a unit's name, so they are matched before the units. Hold and repair
-# buffers inside a unit count with that unit.
+# net they drive, which can hold a unit's name, so they are matched before the units. The tree's delay
+# buffers take the hierarchy of the sinks that they drive. Hold and repair buffers inside a unit
+# count with that unit.
 set units {
-  "clock tree"          {^(clkbuf|clksplit|delaybuf|clkload)}
+  "clock tree"          {^(clkbuf|clksplit|clkload)|(^|/)delaybuf_[0-9]+_[a-z]+$}
   "port buffers"        {^(input|output)[0-9]+$}
   lanes[0]              {^lanes\[0\]\.}
   lanes[1]              {^lanes\[1\]\.}
@@ -172,83 +164,14 @@ foreach {inst name} $macros {
   lappend enable_nets $name [string map {\\ {}} [[$iterm getNet] getName]]
 }
 
-# NETS
-set nets {}
-set known [dict create]
-foreach net [get_nets *] {
-  set name [string map {\\ {}} [get_full_name $net]]
-  dict set known $name 1
-  set pins [sta::net_pins $net]
-  if {[llength $pins]} {
-    lappend nets $name $pins
-  }
-}
-
-# Activity files give toggles per ns. set_power_activity works in the library's time unit.
-set unit_ns [expr {[sta::time_ui_sta 1.0] * 1e9}]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source] [expr {[get_property $clock period] * $unit_ns}]
-  }
-}
+collect_activity_nets
 
 # WINDOWS
 set results [dict create]
 foreach window $windows {
-  set handle [open $activity_dir/$window.activity]
-  set activity [dict create]
-  set bounds ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^# window (\S+) ([0-9]+) ([0-9]+) ns$} $line -> label start end]} {
-      if {$label ne $window} {
-        close $handle
-        stop "$window.activity holds window $label"
-      }
-      set bounds "$start to $end ns"
-      continue
-    }
-    set fields [split $line \t]
-    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]] || ![string is double -strict [lindex $fields 2]]} {
-      close $handle
-      stop "$window.activity: line \"$line\" not understood"
-    }
-    dict set activity [lindex $fields 0] [lrange $fields 1 2]
-  }
-  close $handle
-  if {$bounds eq ""} {
-    stop "$window.activity names no window bounds"
-  }
-
-  set missing {}
-  foreach {name pins} $nets {
-    if {![dict exists $activity $name]} {
-      lappend missing $name
-      continue
-    }
-    lassign [dict get $activity $name] density duty
-    set_power_activity -pins $pins -density [expr {$density * $unit_ns}] -duty $duty
-  }
-  if {[llength $missing]} {
-    stop "window $window: [llength $missing] nets of the database have no simulated activity, for example [lrange $missing 0 4]"
-  }
-  set extra {}
-  foreach name [dict keys $activity] {
-    if {![dict exists $known $name]} {
-      lappend extra $name
-    }
-  }
-  if {[llength $extra]} {
-    stop "window $window: [llength $extra] simulated nets are not in the database, for example [lrange $extra 0 4]"
-  }
-  foreach {port period} $clock_ports {
-    set density [lindex [dict get $activity $port] 0]
-    if {$density <= 0} {
-      stop "window $window: clock $port does not toggle"
-    }
-    if {abs(2.0 / $density - $period) > 0.01 * $period} {
-      stop [format "window %s: %s runs at %.4f ns, not the SDC's %.4f ns" $window $port [expr {2.0 / $density}] $period]
-    }
+  lassign [annotate_window $activity_dir $window] bounds problems
+  if {[llength $problems]} {
+    stop [lindex $problems 0]
   }
 
   # Design groups as the own check power-windows splits them. Every group includes its own leakage.
@@ -299,10 +222,10 @@ foreach window $windows {
 
   set sram 0.0
   foreach {name net} $enable_nets {
-    if {![dict exists $activity $net]} {
+    if {![dict exists $::activity $net]} {
       stop "window $window: enable net $net of $name has no activity"
     }
-    set sram [expr {$sram + $sram_mw * 1e-3 * [lindex [dict get $activity $net] 1]}]
+    set sram [expr {$sram + $sram_mw * 1e-3 * [lindex [dict get $::activity $net] 1]}]
   }
   dict set results $window [dict create bounds $bounds design $design units $sums sram $sram]
 }

@@ -31,19 +31,8 @@ foreach window $windows {
 }
 set_thread_count $::env(POWER_THREADS)
 
-# LIBRARIES
-# Power is taken at the typical corner (0.7 V, 25 C). The SRAM views are typical only anyway.
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*]
-    if {[llength $found] != 1} {
-      stop "no single TT library for $group $vt"
-    }
-    read_liberty [lindex $found 0]
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+source [file dirname [info script]]/power_activity.tcl
+read_tt_libraries $platform
 
 # DESIGN
 read_db $db_path
@@ -66,80 +55,15 @@ if {$spef_path ne "" && [file exists $spef_path]} {
   puts "NOTE: no SPEF given, so wire loads are estimated from the placement (estimate_parasitics -placement)"
 }
 
-# NETS
-# Simulation names carry no escapes, so both sides are compared without backslashes.
-set nets {}
-set known [dict create]
-foreach net [get_nets *] {
-  set name [string map {\\ {}} [get_full_name $net]]
-  dict set known $name 1
-  set pins [sta::net_pins $net]
-  if {[llength $pins]} {
-    lappend nets $name $pins
-  }
-}
-puts "[expr {[llength $nets] / 2}] nets with pins"
-
-# CLOCK PORTS
-# Activity files give toggles per ns. The SDC and set_power_activity work in the library's time unit.
-set unit_ns [expr {[sta::time_ui_sta 1.0] * 1e9}]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source] [expr {[get_property $clock period] * $unit_ns}]
-  }
-}
+collect_activity_nets
+puts "[expr {[llength $::activity_nets] / 2}] nets with pins"
 
 # WINDOWS
 set results {}
 foreach window $windows {
-  set handle [open $activity_dir/$window.activity]
-  set activity [dict create]
-  while {[gets $handle line] >= 0} {
-    if {[string index $line 0] eq "#"} {
-      continue
-    }
-    set fields [split $line \t]
-    if {[llength $fields] != 3} {
-      close $handle
-      stop "$window.activity: line \"$line\" not understood"
-    }
-    dict set activity [lindex $fields 0] [lrange $fields 1 2]
-  }
-  close $handle
-
-  set missing {}
-  foreach {name pins} $nets {
-    if {![dict exists $activity $name]} {
-      lappend missing $name
-      continue
-    }
-    lassign [dict get $activity $name] density duty
-    set_power_activity -pins $pins -density [expr {$density * $unit_ns}] -duty $duty
-  }
-  if {[llength $missing]} {
-    fail "window $window: [llength $missing] nets of the database have no simulated activity, for example [lrange $missing 0 4]"
-  }
-  # A netlist of another stage shows as nets that the database lacks.
-  set extra {}
-  foreach name [dict keys $activity] {
-    if {![dict exists $known $name]} {
-      lappend extra $name
-    }
-  }
-  if {[llength $extra]} {
-    fail "window $window: [llength $extra] simulated nets are not in the database, for example [lrange $extra 0 4]"
-  }
-  foreach {port period} $clock_ports {
-    set density [lindex [dict get $activity $port] 0]
-    if {$density <= 0} {
-      fail "window $window: clock $port does not toggle"
-      continue
-    }
-    set simulated [expr {2.0 / $density}]
-    if {abs($simulated - $period) > 0.01 * $period} {
-      fail [format "window %s: %s runs at %.4f ns, not the SDC's %.4f ns" $window $port $simulated $period]
-    }
+  lassign [annotate_window $activity_dir $window] bounds problems
+  foreach problem $problems {
+    fail $problem
   }
 
   puts "\nPOWER WINDOW $window"

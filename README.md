@@ -119,10 +119,6 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
   arrival per output, and the trial uses placement parasitics. The SDC views name internal
   pins as reference pins, so they serve the block's own timing, not a top that reads the
   Liberty models.
-- scripts/power_units.tcl repeats the activity annotation of scripts/power_windows.tcl
-  instead of sharing it, and its clock-tree row matches delay buffers only at the top level:
-  18 of the 40 `delaybuf` cells sit inside units and count there (about 0.28 mW in signoff's
-  full-load window).
 - The shift-mode SDC view takes its reference registers from the view session
   (`u_regs/cells[1].active_b_enable_q`, mean 352.3 ps at SS), while signoff's shift mode
   uses the functional ones (mean 331.0 ps), 21 ps apart on `clk` at a 10 ns period. Each SDC
