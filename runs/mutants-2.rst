@@ -174,6 +174,91 @@ lanes at a lower machine load took 472 s, so we put the spread down to load, but
 the all-zero state, and ``equiv_induct`` assumes that the two copies start equal. 25 is
 still an exhaustive check of a C model of the tree, which does not read the RTL.
 
+Lane spacing and noise tree on the RTL
+--------------------------------------
+
+The arguments for 9 and 25 above stopped short of the RTL. 9 was proven under the lane
+schedule of the plan, and 25 was checked on a C model. Both are now proven on the RTL by
+five more jobs of ``tb/mutants/prove.sh``. A job list after the build folder runs only
+those jobs, and ``PARALLEL_JOBS`` sets how many run at a time::
+
+   PARALLEL_JOBS=2 tb/mutants/prove.sh build/mutant_proofs m9_spacing m9_power_on \
+     m9_spacing_control m25_rtl m25_rtl_control
+
+Without a list the script runs all fifteen checks. Each new job has a time-out of 600 s.
+
+- 9: the profile's ``prof_valid`` comes from the hand-off flop of each lane, 30 cycles
+  after the scheduler's ``issue_valid``. ``m9_spacing.sby`` reads ``pucch_sched`` and two
+  ``pucch_lane`` instances at 2 lanes, wired as in ``pucch_det``. It asserts the miter's
+  ``lane_spacing`` assumption and the profile's ``one_lane`` assertion on their
+  ``prof_valid``. The spacing depends on no programmed value, so ``cfg_bypass``, the
+  coefficients, ``commit_pending`` and every bank and detection input are free. The only
+  assumptions are those of the profile miter: ``scan_en`` low and ``rst`` high for at
+  least two edges. ``abc pdr`` proves both assertions from the all-zero state (as in the
+  profile miter), and from any state after a reset at the first two edges. The lanes are
+  read with ``--ignore-assertions``, because one of their assertions uses ``$stable``,
+  and these check only the lane's inputs. The control halves ``SLOT_STEP`` in a copy of
+  the scheduler, so lane 1 issues 3 cycles after lane 0. It fails at step 89, where the
+  second lane update follows the first by 3 cycles.
+- 25: ``m25.tcl`` reads ``pucch_detect`` with and without the flip (a patch of the
+  committed RTL), turns every flop into an input and an output with ``expose -evert-dff``
+  and cuts ``unused_count``. The miter closes the reciprocal, all-used, save and carry
+  flops from D to Q. The unit's reciprocal table, the tree, the final add and the
+  saturation then form one combinational path from ``noise_sum_q`` to ``noise_q``. The
+  unused counts 0 to 12 select the 13 reciprocals of the table. For each count ``sat
+  -prove`` shows that ``noise_wide`` (bits 42 to 19 of the product) and ``noise_q`` are
+  the same for every 25-bit sum. The script first checks that level 6 is the last level
+  of the tree. The control flips bit 19 in the same place and differs at every count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - 9 spacing from zero
+     - proven (``abc pdr`` 7.4 s)
+     - 16 s
+   * - 9 spacing after a power-on reset
+     - proven (``abc pdr`` 18.0 s)
+     - 21 s
+   * - 9 spacing with half the slot step
+     - fails at step 89
+     - 37 s
+   * - 25 on the RTL
+     - proven at 13 of 13 counts, 0.01 s to 1.05 s each
+     - 12 s
+   * - 25 on the RTL with bit 19 flipped
+     - differs at 13 of 13 counts
+     - 8 s
+
+::
+
+   ok    m9_spacing          proven                                               16 s
+   ok    m9_power_on         proven                                               21 s
+   ok    m25_rtl             proven at all 13 unused counts                       12 s
+   ok    m25_rtl_control     differs at all 13 unused counts, as it must           8 s
+   ok    m9_spacing_control  fails at step 89, as it must                         37 s
+   MUTANT PROOFS PASS: 5 checks
+
+Signoff cites line 503 of ``pucch_detect.sv`` for 25. The context clock gate added since
+``5d92e79`` moved that line to 514, which the patch edits.
+
+The new jobs were seen to fail on broken inputs in a scratch copy of the repository: an
+unknown job name, a renamed ``unused_count`` port (which plain ``hierarchy`` had let
+through, so the script uses ``hierarchy -check``), a missing lane source, a renamed lane
+port, short time-outs, a sed edit that matches nothing, the flip patch in place of the
+control's and a harmless edit in place of the spacing control.
+
+Still open:
+
+- The spacing is proven at 2 lanes only, the count that is built.
+- The profile miter still assumes the profile's ``single_access`` assertion and starts
+  from the all-zero state. The two-edge reset follows from ``pucch_rst_sync`` but is not
+  proven.
+- The proof of 25 covers every value that the noise flops can hold, not the timing of
+  the noise clock gate, which is the same in both copies.
+
 Not checked
 -----------
 

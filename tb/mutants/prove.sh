@@ -4,6 +4,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 if [ $# -gt 0 ]; then
   BUILD=$(realpath -m "$1")
+  shift
 else
   BUILD=$ROOT/build/mutant_proofs
 fi
@@ -11,8 +12,9 @@ cd "$ROOT"
 
 HARNESS=tb/mutants
 MUTANTS=$BUILD/mutants
-PARALLEL_JOBS=4
+PARALLEL_JOBS=${PARALLEL_JOBS:-4}
 NOISE_INPUTS=436207616              # 13 counts times every 25-bit sum
+UNUSED_COUNTS=13                    # 0 to 12, one reciprocal each
 
 # TOOLS
 missing=0
@@ -26,8 +28,22 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
+# JOB SELECTION
+ALL_JOBS=(m91_lanes1 m9 m91_lanes3 m91_lanes2 m25 m25_control m9_control m91_control m19 m19_control
+  m9_spacing m9_power_on m9_spacing_control m25_rtl m25_rtl_control)
+if [ $# -gt 0 ]; then
+  JOB_NAMES=("$@")
+  for name in "${JOB_NAMES[@]}"; do
+    if [[ " ${ALL_JOBS[*]} " != *" $name "* ]]; then
+      echo "FAIL unknown job $name, the jobs are: ${ALL_JOBS[*]}"
+      exit 1
+    fi
+  done
+else
+  JOB_NAMES=("${ALL_JOBS[@]}")
+fi
+
 # BUILD FOLDER
-JOB_NAMES=(m91_lanes1 m9 m91_lanes3 m91_lanes2 m25 m25_control m9_control m91_control m19 m19_control)
 mkdir -p "$BUILD"
 rm -rf "$MUTANTS" "$BUILD/m25_model"
 for name in "${JOB_NAMES[@]}"; do
@@ -75,6 +91,12 @@ edit_patch "$MUTANTS/m19" pucch_idft12.sv "$HARNESS/m19.patch"
 edit_patch "$MUTANTS/m19_control" pucch_idft12.sv "$HARNESS/m19_control.patch"
 edit_patch "$MUTANTS/m91" pucch_sched.sv "$HARNESS/m91.patch"
 edit_patch "$MUTANTS/m91_control" pucch_sched.sv "$HARNESS/m91_control.patch"
+edit_patch "$MUTANTS/m25" pucch_detect.sv "$HARNESS/m25.patch"
+edit_patch "$MUTANTS/m25_control" pucch_detect.sv "$HARNESS/m25_control.patch"
+
+# Half the slot step puts the two lanes 3 cycles apart at 2 lanes.
+edit_sed "$MUTANTS/m9_spacing_control" pucch_sched.sv \
+  's|localparam int SLOT_STEP = 12 / NUM_LANES;|localparam int SLOT_STEP = 12 / NUM_LANES / 2;|'
 
 # NOISE TREE MODEL
 if ! gcc -O2 -std=c99 -Wall -Wextra -Werror -o "$BUILD/m25_model/noise_tree" "$HARNESS/m25_noise_tree.c" \
@@ -86,7 +108,7 @@ fi
 # RESULT LINES
 report() {
   local name=$1 verdict=$2 outcome=$3 took=$4
-  printf '%-4s  %-12s  %-48s  %5d s\n' "$verdict" "$name" "$outcome" "$took"
+  printf '%-4s  %-18s  %-48s  %5d s\n' "$verdict" "$name" "$outcome" "$took"
   echo "$verdict" > "$BUILD/$name.verdict"
 }
 
@@ -170,6 +192,40 @@ equiv_job() {
   fi
 }
 
+# SAT RUNS
+# Each unused count is one SAT case. A proof passes only when every case is proven, and a control
+# only when every case finds a difference.
+sat_job() {
+  local name=$1 mutant=$2 limit=$3 expect=$4
+  local log=$BUILD/$name.log
+  local code=0 cases proven differ stopped
+  MUTANT_DIR=$mutant timed "$limit" yosys -c "$HARNESS/m25.tcl" > "$log" 2>&1 || code=$?
+  if [ "$timed_out" -eq 1 ]; then
+    report "$name" FAIL "timed out after $limit s" "$took"
+    return 0
+  fi
+  cases=$(grep -cE '^unused count [0-9]+ took ' "$log" || true)
+  proven=$(grep -c 'SAT proof finished - no model found: SUCCESS!' "$log" || true)
+  differ=$(grep -c 'SAT proof finished - model found: FAIL!' "$log" || true)
+  stopped=$(grep -m 1 -E '^ERROR|TIMEOUT' "$log" || true)
+  if [ "$code" -ne 0 ] || [ -n "$stopped" ] || [ "$cases" -ne "$UNUSED_COUNTS" ] \
+      || [ $((proven + differ)) -ne "$UNUSED_COUNTS" ]; then
+    report "$name" FAIL "${stopped:-$cases of $UNUSED_COUNTS counts run, code $code}" "$took"
+  elif [ "$expect" = pass ]; then
+    if [ "$proven" -eq "$UNUSED_COUNTS" ]; then
+      report "$name" ok "proven at all $UNUSED_COUNTS unused counts" "$took"
+    else
+      report "$name" FAIL "differs at $differ of $UNUSED_COUNTS unused counts" "$took"
+    fi
+  else
+    if [ "$differ" -eq "$UNUSED_COUNTS" ]; then
+      report "$name" ok "differs at all $UNUSED_COUNTS unused counts, as it must" "$took"
+    else
+      report "$name" FAIL "control differs at only $differ of $UNUSED_COUNTS counts" "$took"
+    fi
+  fi
+}
+
 # MODEL RUNS
 model_job() {
   local name=$1 bit=$2 limit=$3 expect=$4
@@ -219,6 +275,13 @@ run_job() {
     m91_lanes2)  sby_job m91_lanes2 "$HARNESS/m91.sby" lanes2 "$MUTANTS/m91" 1800 pass ;;
     m91_lanes3)  sby_job m91_lanes3 "$HARNESS/m91.sby" lanes3 "$MUTANTS/m91" 2400 pass ;;
     m91_control) sby_job m91_control "$HARNESS/m91.sby" control "$MUTANTS/m91_control" 900 fail ;;
+    m9_spacing)  sby_job m9_spacing "$HARNESS/m9_spacing.sby" prove rtl 600 pass ;;
+    m9_power_on) sby_job m9_power_on "$HARNESS/m9_spacing.sby" power_on rtl 600 pass ;;
+    m9_spacing_control)
+                 sby_job m9_spacing_control "$HARNESS/m9_spacing.sby" control "$MUTANTS/m9_spacing_control" 600 fail ;;
+    m25_rtl)     sat_job m25_rtl "$MUTANTS/m25" 600 pass ;;
+    m25_rtl_control)
+                 sat_job m25_rtl_control "$MUTANTS/m25_control" 600 fail ;;
   esac
 }
 

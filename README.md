@@ -102,10 +102,13 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
   suppression sums' carry-save words, where synthesis removes bits that it proves constant;
   those two arrays stay under `[[retimed]]`, with the bridge's state machines. Not registering
   the constant bits in the RTL would remove the entry.
-- Mutants 9, 19, 25 and 91 survive: 19 and 91 have proofs, 9 a proof under the plan's
-  lane spacing, and 25 an exhaustive check of a C model (runs/mutants-2.rst). signoff still
-  counts them as survivors. `make mutant-proofs` reruns the four checks and a failing control
-  for each (tb/mutants, about 25 minutes, outside CI).
+- Mutants 9, 19, 25 and 91 survive in signoff's count, since its prover does not decide
+  them. Each is proven equivalent on its unit (runs/mutants-2.rst): 19 by equivalence, 91 by
+  sby at 1 to 3 lanes, 25 by SAT for each of the 13 reciprocals, and 9 by sby under the lane
+  spacing, which is itself proven on the scheduler and two lanes. The spacing is proven at
+  2 lanes only, and the profile miter starts from the all-zero state and assumes the unit's
+  `single_access` assertion. `make mutant-proofs` reruns the nine checks and their six
+  controls (tb/mutants, about 25 minutes, outside CI).
 - The scan shift simulation is zero-delay, with a 20 ps clock-to-output on the flop models,
   and the reset simulation covers both resets from time zero only (scripts' reports).
 - The SDC sets no slew limit on clock paths, so the flow does not see the clock transition
@@ -145,7 +148,7 @@ with pytest.
 | `make power-units` | power of each unit in the three workload windows (doc/power.rst) |
 | `make picture` | the layout picture from the final database |
 | `make lanes` | elaborates and runs part of the bench at 1 and 3 lanes |
-| `make mutant-proofs` | the proofs and controls of the four surviving mutants (`tb/mutants/`) |
+| `make mutant-proofs` | the proofs and controls of the four surviving mutants (`tb/mutants/`, 15 checks) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The notes for chip integration are in doc/integration.rst and the power report in
