@@ -250,6 +250,13 @@ through, so the script uses ``hierarchy -check``), a missing lane source, a rena
 port, short time-outs, a sed edit that matches nothing, the flip patch in place of the
 control's and a harmless edit in place of the spacing control.
 
+Since then the three sby harnesses check the abc engines' traces with z3 (``aigsmt z3``), not
+with the installed Yices. A full run of all fifteen checks at two jobs passed on a machine
+shared with a flow run (m9 869 s, m91 at 1, 2 and 3 lanes 1,375 s, 777 s and 1,385 s, the
+three controls of the sby harnesses failing at steps 9, 23 and 89 with z3 replaying them)::
+
+   MUTANT PROOFS PASS: 15 checks
+
 Still open:
 
 - The spacing is proven at 2 lanes only, the count that is built.
