@@ -160,3 +160,13 @@ uncertainty, still on the flow's own parasitics.
      - 0
      - 0 router markers after seven passes (28,746 after the first)
      - 293.2 x 145.5
+   * - clean-4
+     - ``a7b08e5`` (flow ``e2def3b``)
+     - ``make signoff`` from an empty build folder, 4 h 54 min; SIGNOFF PASS and every own check passed; the ECO route converged in its first attempt
+     - 94,526 (signoff) / 105,433 placed in the final layout
+     - +5.7 after global routing, +5.2 extracted, +41.5 at signoff
+     - 0
+     - -17.1 after global routing, -9.9 extracted (84 hold buffers in the ECO), +4.7 at signoff (FF)
+     - 0
+     - 0 router markers after seven passes (28,746 after the first)
+     - 293.2 x 145.5

@@ -12,11 +12,11 @@ pucch_det,core_area_um2,42672.3
 pucch_det,die_area_um2,43624.7
 pucch_det,excepted_endpoints,484
 pucch_det,exceptions,16
-pucch_det,hold_slack_ns,0.004888
+pucch_det,hold_slack_ns,0.004695
 pucch_det,max_delays_ns,0.941
 pucch_det,period_ns,0.941
-pucch_det,power_mw,67.2032
-pucch_det,setup_slack_ns,0.040862
+pucch_det,power_mw,67.2026
+pucch_det,setup_slack_ns,0.041455
 pucch_det,synth_cells,94526
 pucch_det,timed_endpoints,59434
-pucch_det,wire_length_um,797959
+pucch_det,wire_length_um,797918

@@ -12,7 +12,7 @@ routed layout, taps and fill aside).
 
 ![routed pucch_det](doc/layout.png)
 
-Final layout of run clean-3 (cells colored by unit): lane 0
+Final layout of run clean-4 (cells colored by unit; the same picture as clean-3's): lane 0
 blue, lane 1 cyan, detection red, profile purple, registers orange, ingress green,
 scheduler olive, bridge brown, clock-tree and port buffers light grey, macros dark grey
 (bank pairs along the south, profiles in the north corners, window at the east edge). The
@@ -21,27 +21,28 @@ from the final database; fill cells are not drawn.
 
 ## Status
 
-**Signed off.** Run clean-3 (runs/clean-3.rst) is `make signoff` in one go from a fresh clone
-of commit `44aff33` with an empty build folder, on the RTL frozen at `a7b08e5`. It gave
-SIGNOFF PASS (28 checks passed; lock, antenna, rebuilt, levels, faults and record not
-applicable) and every own check passed on the same layout. Every figure below is from clean-3
-unless the row says otherwise. `make signoff` took 5 h 6 min 45 s, which is 6 min 45 s past
-the five-hour budget (Open items).
+**Signed off.** Run clean-4 (runs/clean-4.rst) is `make signoff FLOW_RUN=clean-4` in one go
+from a fresh clone of commit `e2def3b` with an empty build folder, on the RTL frozen at
+`a7b08e5`. It gave SIGNOFF PASS (28 checks passed; lock, antenna, rebuilt, levels, faults and
+record not applicable), every own check passed on the same layout, and `make signoff` took
+4 h 53 min 36 s, inside the five-hour budget. Every figure below is from clean-4 unless the
+row says otherwise. Its stages up to the detailed route repeat clean-3 exactly, and the ECO
+route, which now routes the scan-enable nets again, converged in one attempt instead of three.
 
-Against clean-2 (runs/clean-2.rst, SIGNOFF FAIL), the flow now splits tie nets after
-placement, gives registers far from their clock buffer a copy of that buffer, starts each scan
-chain with the flop nearest the port registers' mean clock arrival, and keeps the nine SRAM
-clock pin nets on the default rule (plan, sections Taps and scan, Clock tree, Routing and ECO).
-These removed clean-2's misses: the tie net's 0.66 ns of slew (now 0.304 ns at worst), the
+Against clean-2 (runs/clean-2.rst, SIGNOFF FAIL), the flow splits tie nets after placement,
+gives registers far from their clock buffer a copy of that buffer, starts each scan chain with
+the flop nearest the port registers' mean clock arrival, and keeps the nine SRAM clock pin
+nets on the default rule (plan, sections Taps and scan, Clock tree, Routing and ECO). These
+removed clean-2's misses: the tie net's 0.66 ns of slew (now 0.304 ns at worst), the
 port-register skew of 54.8 ps (now 29.9 ps) and the clock transition of 109 ps at TT (now
-51.4 ps).
+47.9 ps).
 
-| target | specification | measured (clean-3) | source |
+| target | specification | measured (clean-4) | source |
 |---|---|---|---|
-| core clock at SS (setup) | 941 ps, WNS >= 0 | +40.9 ps (`lanes[1]` tap-select copy to `coef_digit[28]`) | signoff `slack`, extracted |
-| hold at SS, TT and FF, uncertainty 8 ps | >= 0 | +4.9 ps at FF (ingress to bank SRAM write data) | signoff `slack` |
+| core clock at SS (setup) | 941 ps, WNS >= 0 | +41.5 ps (`lanes[1]` tap-select copy to `coef_digit[28]`) | signoff `slack`, extracted |
+| hold at SS, TT and FF, uncertainty 8 ps | >= 0 | +4.7 ps at FF (lane 0 suppression register to an IDFT scan input) | signoff `slack` |
 | slew, capacitance | 0.32 ns, Liberty | 0.304 ns at worst, no pin over | signoff `electrical` |
-| clock tree | port-register skew within 5% of the period, clock transition at TT at most 60 ps | latency 331 ps, skew 87.7 ps, port skew 29.9 ps (`clk`), 9.5 ps (`pclk`), transition 51.4 ps at TT | signoff `clocks` |
+| clock tree | port-register skew within 5% of the period, clock transition at TT at most 60 ps | latency 331 ps, skew 87.8 ps, port skew 29.9 ps (`clk`), 9.5 ps (`pclk`), transition 47.9 ps at TT | signoff `clocks` |
 | routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS pass (the kit's LVS traces metal only), no antenna rules in the kit | signoff |
 | static IR drop | 3% per rail | 2.28% (16.0 mV) on VDD, 1.91% on VSS | signoff `ir` |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench`, `goals` |
@@ -50,14 +51,14 @@ port-register skew of 54.8 ps (now 29.9 ps) and the clock transition of 109 ps a
 | SLVT share | at most 28% of cells | 16.20% of functional cells | own check `slvt-share` |
 | idle, partial-load power at TT | at most 16%, 40% of full load | 12.9%, 23.1% (26.3 mW full load, cells only, extracted) | own check `power-windows` |
 | operands held while idle or bypassed | no toggle | none in the idle and partial windows | own check `operand-hold`, and an assertion in the lane |
-| setup at the clock gates' enables | >= 0 | +297.6 ps worst of 140 gates | own check `gate-enable` |
+| setup at the clock gates' enables | >= 0 | +297.8 ps worst of 140 gates | own check `gate-enable` |
 | clock nets' spacing rule | kept to the final layout | 2,234 nets under `CLOCK_SPACING` without a miss on M4 to M7; the nine SRAM clock pin nets on the default rule by choice | own check `clock-rule` |
 | scan shift | every chain flushes | 8 of 8 chains, 14,014 flops | own check `scan-shift`, final netlist |
 | reset, four-state | no control output unknown | passed | own check `reset-sim`, final netlist |
 | hand-off views | consistent with the layout and netlist | passed | own check `views-check` |
 | equivalence, RTL, structure, crossings, gate simulation | pass | passed | signoff |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% lines, 98.6% branches; 27 of 30, 19 of 20 | signoff |
-| `make signoff` from an empty build folder | within 5 h | 5 h 6 min 45 s (flow stages 4 h 18 min, signoff and own checks 47 min) | runs/clean-3.rst |
+| `make signoff` from an empty build folder | within 5 h | 4 h 53 min 36 s (flow stages 4 h 16 min, signoff and own checks 38 min) | runs/clean-4.rst |
 
 Signoff's power at TT over the full-load window is 67.2 mW. Of that, 40.8 mW is the nine SRAM
 macros: what their Liberty views state themselves (about 2.86 mW of internal power at the
@@ -82,18 +83,18 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
 
 ## Open items
 
-- `make signoff` took 5 h 6 min 45 s, 6 min 45 s past the budget. The ECO's detailed route
-  stopped twice on DRT-1231 (about 37 min lost), and CI ran beside the first 23 minutes.
-  Three of the four stops in clean-2 and clean-3 were on scan-enable pins of flops that the ECO
-  had not touched, and one on a data pin. The router raises the error when none of a pin's
-  access points lies in the routing window that holds the net's kept wire. Since the commit
-  after the `v1.0` tag, the ECO routes every net that reaches a scan-enable pin again (237
-  nets more on clean-3's routed layout, 1,006 in all against 769). That change has run through
-  the ECO stage only, not through a detailed route, so whether it removes the stops is open.
-  The retry itself works in the real flow, but repeats every pass.
-- The detailed router's first pass is not in the low thousands: 28,746 markers in clean-3,
-  mostly end-of-line keep-out, shorts and spacing on M2 and M3. The route converged in seven
-  passes and 1 h 38 min at 12 threads (peak 18.8 GB).
+- The five-hour budget is met by 6 min 24 s only. clean-4's detailed route took 2 h 1 min on
+  the same input that took 1 h 38 min in clean-3 (the mutant proofs ran beside its first
+  pass, not beside the rest, and the cause of the rest was not found), so a slower day of the
+  machine can use up the margin. Routing the scan-enable nets again in the ECO removed the
+  DRT-1231 stops in this run (clean-2 and clean-3 each lost two attempts), but its first pass
+  left 8,802 markers against 2,991, and one run does not show that the stops cannot return.
+  The retry after a stop stays in the flow.
+- The detailed router's first pass is not in the low thousands: 28,746 markers in clean-3 and
+  clean-4, mostly end-of-line keep-out, shorts and spacing on M2 and M3. The route converged
+  in seven passes (2 h 1 min at 12 threads in clean-4, peak 18.5 GB). The global-route
+  capacity and the padding of the worst masters (runs/route-trial.rst) were the two attempts
+  at its cause so far.
 - The copies of clock buffers for far registers keep the registers at their level in the tree,
   but the copy's input wire makes some of them later: the worst setup path after global routing
   launches through `clksplit_67`, 88 ps after the net above it, and setup after global routing
@@ -116,8 +117,9 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
 - signoff's DRC ran the deck on a sample of the die's windows, and leaves out markers in
   rules that stock blocks break too. The SRAM views are typical only, so paths and power
   that touch them are estimates.
-- The views of clean-3 name the run `flow` (the build folder's name), since `make signoff`
-  was started without `FLOW_RUN`; they name commit `44aff33`.
+- The views of release 1.0 (clean-3) name the run `flow` (the build folder's name), since
+  `make signoff` was started without `FLOW_RUN`. clean-4's views name commit `e2def3b` and run
+  `clean-4`.
 - The integration trial's egress hold figure is optimistic, since the timing model keeps one
   arrival per output, and the trial uses placement parasitics. The SDC views name internal
   pins as reference pins, so they serve the block's own timing, not a top that reads the
@@ -152,7 +154,8 @@ with pytest.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 The notes for chip integration are in doc/integration.rst and the power report in
-doc/power.rst, both from run clean-3. The integration trial on clean-3's views passed at SS
+doc/power.rst, both from run clean-3, whose layout differs from clean-4's only in the wires
+that the ECO routed again. The integration trial on clean-3's views passed at SS
 and FF (ingress setup +480.2 ps and hold +206.5 ps at SS, egress setup +592.6 ps and hold
 +162.2 ps; doc/integration.rst, section Integration trial).
 
