@@ -67,7 +67,9 @@ signoff adds from the specification's figure in the limits. The IR drop check to
 at that sum, about three times the specification's 1.5 mW, so its drop at the macros is
 pessimistic.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed on `44aff33` in 23 min.
+CI (`.ci/run` in a fresh clone with an empty HOME, two flow threads) passed on `bb7dc6e` in
+30 min, beside the release run of clean-4's build. Later commits change only the run records
+and the README.
 
 ## Release 1.0
 
