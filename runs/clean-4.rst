@@ -358,6 +358,19 @@ The power-windows table at TT (mW)::
 The layout picture (``doc/layout.png``) made from clean-4's final database is the same file
 as clean-3's, since the placement is the same.
 
+Release run
+-----------
+
+``signoff run signoff/pucch_det.toml --release`` ran in the same clone on the same build folder
+after ``make signoff``, into a folder of its own, from 18:51 to 19:29 (CI ran beside it), and
+passed::
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pucch_det: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with the ``runs/signoff.csv`` that clean-4 wrote.
+``signoff lock`` in the project passed (LOCK PASS).
+
 What was not met or not checked
 -------------------------------
 

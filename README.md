@@ -71,6 +71,20 @@ CI (`.ci/run` in a fresh clone with an empty HOME, two flow threads) passed on `
 30 min, beside the release run of clean-4's build. Later commits change only the run records
 and the README.
 
+## Release 1.1
+
+Release 1.1 is the annotated tag `v1.1`, on the commit that adds this section. Its RTL,
+constraints and flow are those of commit `e2def3b`, from which run clean-4 was made
+(runs/clean-4.rst): `make signoff` from a clean checkout with an empty build folder gave
+SIGNOFF PASS with every own check passed in 4 h 53 min 36 s, inside the five-hour budget, and
+`signoff run signoff/pucch_det.toml --release` on that build then passed with nothing open
+(29 checks passed, the record check against clean-4's `runs/signoff.csv` among them, 23 of 23
+items). The hand-off views are those of clean-4 (`make views`), and they name commit
+`e2def3b` and run `clean-4`. doc/integration.rst and doc/power.rst were not rewritten from
+clean-4: they describe clean-3, whose cells and placement are the same and whose wires differ
+only where the ECO routed again. The own scripts since `e2def3b` (the shared power annotation
+and the mutant proofs) ran on clean-3's layout or on the RTL, not inside clean-4.
+
 ## Release 1.0
 
 Release 1.0 is the annotated tag `v1.0`, on the commit that adds this section. Its RTL,
