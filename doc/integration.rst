@@ -285,6 +285,8 @@ step with the block's mean.
      -
 
 In ``func``, ``clk`` runs at 941 ps and ``pclk`` at 4 ns. In ``shift`` both run at 10 ns.
+The ``pclk`` period must be at least 3 ``clk`` periods, for the APB reset rule of the
+Lemonra-PUCCH plan, section Bridge handshake, and ``pclk`` may stop between APB accesses.
 Paths between the two clocks are bounded to 941 ps and have no hold check. Every output
 comes straight from a register. The budgets are read from the SDC views of clean-3, and they
 equal those of the mode SDCs.
@@ -352,7 +354,9 @@ ports, a routed top and the top's extraction are not tried.
 Resets and firmware
 -------------------
 
-Each reset asserts at once and releases inside the block after two edges of its clock.
+Inside the block each reset asserts at once and releases after two edges of its clock. The
+port outputs follow it as the Lemonra-PUCCH interface note gives in section Resets at the
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +378,10 @@ and clear, Resets at the ports and Integration notes):
   no start marker. Until then ``desc_ready`` stays low.
 - After a core reset the configuration is at its reset values. Firmware writes it again,
   commits it, and then clears ``RESET_STATUS.CORE_RESET``.
-- A commit of cell ``c`` takes effect at the next valid load of that cell with
-  ``slot_start`` set, or at its first valid load after a core reset. While
-  ``STATUS.COMMIT_PENDING[c]`` is set, every write to a per-cell register of that cell fails
-  with ``apb_pslverr``, so firmware waits for the bit to fall before it writes the next set.
+- A commit of cell ``c`` takes effect before a later load of that cell, chosen by the rule
+  in the interface note's section Commit. While ``STATUS.COMMIT_PENDING[c]`` is set, every
+  write to a per-cell register of that cell fails with ``apb_pslverr``, so firmware waits
+  for the bit to fall before it writes the next set.
 - Each profile must be cleared (``PROFILE_CLEAR``) at least every 10 ms, because a tap
   saturates after about 36 ms at full load.
 - An access that is in progress when ``presetn`` falls must be repeated. Every access takes

@@ -36,7 +36,8 @@ Ports
      - 1
      - APB, 4 ns
      - north
-     - APB clock, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``, period at least 3 ``clk`` periods (see `Resets
+       at the ports`_). It may stop between APB accesses.
    * - ``presetn``
      - in
      - 1
@@ -178,6 +179,12 @@ out of reset, one of the two ingress banks is free and no load is in progress.
 descriptor is accepted until its last beat is accepted. Beats can therefore never be
 taken before their descriptor, and a descriptor is never taken in the middle of a load.
 
+The read of an entry is the cycle in which a lane drives the address of the entry's first
+word, as the plan's lane schedule gives it, and the cycle counts below start from it. A
+bank is freed after the read of its last entry, or when it is rejected (see `Descriptor`_).
+With the enable bit set and no load in progress, ``desc_ready`` rises 2 cycles after the
+read of the freed bank's last entry, or 2 cycles after its reject.
+
 Ingress beat
 ------------
 
@@ -266,9 +273,13 @@ clause 6.3.2.2 and sets ``slot_start`` on the first load of each cell in each sl
 A descriptor is valid when ``slot`` is at most 19, ``u`` at most 29, ``n_cs`` at most 11,
 ``first_rb + two_rb`` at most 31 and ``first_symbol <= symbol <= last_symbol <= 13``. An
 invalid descriptor still has all its beats taken, so that the stream stays aligned. Its
-RBs write no window word and send no record, the open occasions of its RBs that exist
-(``first_rb``, and ``first_rb+1`` when that is at most 31) are closed, and
+full bank waits for a drain (see `Commit`_) and is rejected in the cycle in which the drain
+ends. Its RBs write no window word and send no record, the open occasions of its RBs that
+exist (``first_rb``, and ``first_rb+1`` when that is at most 31) are closed, and
 ``ERROR.DESC`` is set.
+
+The record of an occasion takes its used shifts, for the noise estimate and the flags, from
+the masks of the last symbol's descriptor. The masks of its other symbols are ignored.
 
 Shift ``j`` of a record is the cyclic shift ``m0 + m_cs`` of TS 38.213 clause 9.2.3 and
 TS 38.211 clause 6.3.2.3.1, taken relative to ``n_cs``. A user who sends cyclic shift
@@ -304,8 +315,8 @@ occasion.
      - RB number
 
 Records leave in the order of their loads, first RB first. With ``eg_ready`` high, the
-record of an RB is valid at most 64 ``clk`` cycles after a lane reads the RB's last entry.
-The lane schedule of the plan gives that cycle.
+record of an RB is valid at most 64 ``clk`` cycles after the read of the RB's last entry
+(see `Handshakes`_). The block takes 48 cycles when the egress queue is empty.
 
 Registers
 ---------
@@ -403,13 +414,23 @@ Commit
 ~~~~~~
 
 A write of 1 to ``COMMIT`` bit ``c`` sets ``STATUS.COMMIT_PENDING[c]`` (a second
-request while pending changes nothing). The commit takes effect at the next valid load
-of cell ``c`` that has ``slot_start`` set, or at the first valid load of cell ``c`` after
-a core reset, whichever comes first. Before that load starts, the block waits until the
-lanes and detection hold no data. The active copy is then loaded, the pending bit falls
-and the load is processed with the new set. Every RB of a load, and every symbol of an
-occasion inside one slot, therefore sees one coefficient set. While the bit is set, a
-write to any per-cell register of that cell fails with ``apb_pslverr``.
+request while pending changes nothing). The commit takes effect at the first valid load of
+cell ``c`` that starts after the request and has ``slot_start`` set, or is the cell's first
+valid load after a core reset. A load whose descriptor came before the request qualifies
+as long as it has not started. A second request made after the pending bit fell, while
+the load that committed still waits to start, goes to the same load, which then commits
+again before it starts.
+
+Before that load starts, the block waits for a drain. Detection holds each RB until 48
+cycles after the read of its last entry, the cycle in which its record enters the egress
+queue, whether or not the RB sends a record. The drain ends in the first cycle in which the
+lanes and detection hold no RB, and no earlier than 8 cycles after a previous commit or
+reject. Records waiting in the egress queue do not hold it back. The commit is taken in the
+cycle in which the drain ends, the active copy is loaded from the shadow copy, and the
+pending bit falls 2 cycles later. The load is then processed with the new set. Every RB of
+a load, and every symbol of an occasion inside one slot, therefore sees one coefficient
+set. While the bit is set, a write to any per-cell register of that cell fails with
+``apb_pslverr``.
 
 Profile snapshot and clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,8 +445,8 @@ A write of 1 to ``PROFILE_CLEAR`` bit ``c`` marks the 64 words of cell ``c`` as 
 Each later lane update of a cleared word adds its energies to zero instead of the old
 value, so an update that was in flight across the clear lands in the new window. A
 write-back in the same cycle as the clear belongs to the old window and is cleared with it. A core
-reset clears both profiles the same way. Profile taps saturate at 2^21 - 1 and set
-``ERROR.PROFILE_SAT`` for the cell.
+reset clears both profiles the same way. Profile taps saturate at 2^21 - 1. An update whose
+sum exceeds 2^21 - 1 sets ``ERROR.PROFILE_SAT`` for the cell.
 
 Errors
 ~~~~~~
@@ -446,8 +467,10 @@ Resets at the ports
      - egress
      - APB
    * - ``rst_n`` low (core reset)
-     - ``ing_ready`` and ``desc_ready`` low, load in progress dropped
-     - ``eg_valid`` low, queued records dropped
+     - ``ing_ready`` and ``desc_ready`` fall at the first rising ``clk`` edge after ``rst_n``
+       falls. A beat or descriptor taken at that edge is dropped with its load.
+     - ``eg_valid`` falls at the second rising ``clk`` edge after ``rst_n`` falls, and queued
+       records are dropped. A record taken before ``eg_valid`` falls is complete.
      - every access completes with ``apb_pslverr``, ``RESET_STATUS.CORE_RESET`` set
    * - after a core reset
      - ``desc_ready`` stays low until ``CTRL.ENABLE`` is written 1
@@ -459,13 +482,16 @@ Resets at the ports
      - ``apb_pready`` low, ``RESET_STATUS.CORE_RESET`` set
 
 An access that is in progress when ``presetn`` falls is either performed in full or not at
-all, and firmware must repeat it. An access that meets a core reset completes either
-normally or with ``apb_pslverr``, and in both cases the core reset then clears its effect.
+all, and firmware must repeat it. This rule needs a ``pclk`` period of more than 2.5
+``clk`` periods, and the block is specified for at least 3 (plan, Bridge handshake). The
+handshake itself works at any ratio of the two clocks. An access that meets a core reset
+completes either normally or with ``apb_pslverr``, and in both cases the core reset then
+clears its effect.
 
 ``rst_n`` must stay low for at least 8 cycles of ``pclk`` and 16 cycles of ``clk``, and
-``presetn`` for at least 4 cycles of ``pclk`` and 4 cycles of ``clk``, with both clocks
-running. The plan derives these lengths. Both resets can be asserted in any order and
-overlap.
+``presetn`` for at least 4 cycles of ``pclk`` and 4 cycles of ``clk``. Both resets need
+both clocks running. The plan derives these lengths. Both resets can be asserted in any
+order and overlap.
 
 Integration notes
 -----------------

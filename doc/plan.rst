@@ -53,7 +53,8 @@ bridge 2,700. The counts are those of the first synthesis of the current RTL.
    * - bank time
      - 768 cycles with two lanes, against at least 256 cycles to fill
    * - egress bound
-     - record valid at most 64 cycles after a lane reads the RB's last entry, with ``eg_ready`` high
+     - record valid at most 64 cycles after the read of the RB's last entry (the cycle that
+       drives the address of its first word), with ``eg_ready`` high
 
 We split the 64-cycle bound as at most 40 cycles of lane latency (read, rotation, IDFT,
 suppression, energy, antenna sum) and at most 20 cycles for merge, window
@@ -75,7 +76,7 @@ Clocks, resets and modes
      - everything except the APB half of the bridge
    * - ``pclk``
      - ``pclk``
-     - 4.0 ns
+     - 4.0 ns, and at least 3 ``clk`` periods (see `Bridge handshake`_)
      - APB half of the bridge and ``RESET_STATUS``
 
 Each reset port enters a synchronizer (``pucch_rst_sync``) with asynchronous assertion
@@ -88,8 +89,10 @@ tester controls the resets during capture.
 
 A core reset alone clears the banks (both free), the load in progress, the descriptors,
 the lanes, detection with its open occasions and egress queue, the profile words (all
-marked cleared), the error bits and every configuration register. While it is asserted
-``ing_ready``, ``desc_ready`` and ``eg_valid`` are low and every APB access completes
+marked cleared), the error bits and every configuration register. The port outputs have
+no asynchronous reset. The ready flops also take the synchronized reset directly, and
+``eg_valid`` takes detection's reset copy, which gives the edges that the interface note
+states (section Resets at the ports). While the core is in reset every APB access completes
 with ``apb_pslverr``. The core-reset level reaches the ``pclk`` domain through a
 two-stage synchronizer. An APB reset alone clears only the APB half of the bridge and
 ``RESET_STATUS``.
@@ -114,6 +117,19 @@ high, and read data and error while ``ack`` is high, so both cross as qualified 
   meet the old ``ack`` and complete with the old read data.
 - An access that the core half has started is always finished, even when ``req`` falls
   early because of an APB reset.
+
+An APB reset that is registered at the ``pclk`` edge that raises ``req`` lowers ``req`` one
+edge later and reopens the hold registers, which take the bus again at the second ``pclk``
+edge after the reset edge. The core half can still see that ``req``, and it captures the
+held words up to 5 ``clk`` edges after ``req`` rises: one edge can be lost to
+metastability, two go to the synchronizer stages, one to ``CORE_LOAD`` and one to the gated
+capture register. The words are therefore captured before they change when 2 ``pclk``
+periods exceed 5 ``clk`` periods, that is, with a ``pclk`` period of more than 2.5 ``clk``
+periods. With a faster ``pclk`` the core half can capture what the bus shows during the
+reset and perform an access that was never made. The block is specified for a ``pclk``
+period of at least 3 ``clk`` periods, which leaves margin. The rated clocks give 4.25, so
+the words stay held for 8 ns against at most 4.7 ns. The rest of the handshake works at any
+ratio of the two clocks.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +201,9 @@ Each bank is free, filling or full. A descriptor is accepted into a free bank (b
 first after reset, then alternating) and checked at once. Beat ``w`` of the load is
 registered and written to word ``w`` of the three macros of the bank in the next cycle.
 After the last beat the bank is full and holds its descriptor and validity. The
-scheduler frees it after issuing its last entry, or after rejecting it.
+scheduler frees it one cycle after the read of its last entry, or one cycle after it
+rejects the bank, which gives the ``desc_ready`` timing of the interface note (section
+Handshakes).
 
 Scheduler and lane schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,10 +218,13 @@ the bank port is never contended and the ingress writes the other bank.
 
 The scheduler takes the full banks in the order they were filled. A bank whose last beat
 is transferred in cycle ``T`` starts at the first phase-0 cycle ``S >= T + 2`` at which the
-previous bank has issued its last entry, no drain is pending and an egress slot is free. A valid bank with a pending commit of its cell that qualifies (see the
-interface note) first waits until lanes and detection are empty, then commits. An invalid
-bank waits the same way, then closes the occasions of its RBs in detection, sets
-``ERROR.DESC`` and is freed without lane work.
+previous bank has issued its last entry, no drain is pending and an egress slot is free. A
+valid bank with a pending commit of its cell that qualifies first waits for the drain of
+the interface note (section Commit), then commits. The pending bit falls 2 cycles after the
+commit and the active copy is loaded at the end of that cycle, so a bank that commits
+starts at the first phase-0 cycle at least 3 cycles after its drain ends. An invalid bank waits for
+the same drain, then closes the occasions of its RBs in detection, sets ``ERROR.DESC`` and
+is freed without lane work.
 
 Entries are issued in order, entry ``e`` to lane ``e mod L``, at that lane's slot
 phases. Without stalls entry ``e`` of a bank started at cycle ``S`` is read at cycles
@@ -300,9 +321,9 @@ Latency
 With ``F`` the cycle in which a lane's entry reads its first word, the lane delivers the
 profile increments at ``F+30`` and, for its last entry of an RB, the antenna sum at
 ``F+34``. Detection needs 14 cycles from the last antenna sum of an RB to ``eg_valid``
-when the egress queue has room. The testbench measures 46 cycles from the read of an RB's
-last entry to its ``eg_valid`` on every timed RB, at 1, 2 and 3 lanes, which leaves 18
-cycles of the 64-cycle bound.
+when the egress queue is empty, so the record of an RB is valid 48 cycles after the read
+of its last entry, which leaves 16 cycles of the 64-cycle bound. The testbench measures 48
+cycles on every RB that it times, at 1, 2 and 3 lanes (run record bench-bound).
 
 Number formats
 --------------
@@ -385,8 +406,8 @@ Energies and sums
 
 - Energy: ``E[j] = usat_21(rnd(w_re^2 + w_im^2, 14))``.
 - Profile increment: ``F[j] = rnd(usat_21(rnd(v_re^2 + v_im^2, 14)), 8)``, at most 8192.
-- Profile tap: ``usat_21(old + F[j])``, with ``old`` = 0 for a cleared word. A saturating
-  add sets ``ERROR.PROFILE_SAT`` for the cell.
+- Profile tap: ``usat_21(old + F[j])``, with ``old`` = 0 for a cleared word. An update
+  whose sum ``old + F[j]`` exceeds 2^21 - 1 sets ``ERROR.PROFILE_SAT`` for the cell.
 - Antenna sum of a lane: ``A[j] = E[j]`` at its first entry of the RB, then
   ``A[j] = usat_21(A[j] + E[j])``.
 - Merge: ``M[j] = usat_21(sum over lanes of A[j])``. Saturating addition of non-negative
@@ -412,11 +433,11 @@ Configuration
 
 Configuration lives in the ``clk`` domain. Each cell has its coefficients, bypass,
 threshold and noise floor in a shadow and an active copy. A commit copies shadow to
-active before a load of the cell that has ``slot_start`` set, or before the cell's first
-load after a core reset, once lanes and detection are empty. Format 0 occasions never
-cross a slot, so every occasion sees one set. Committing on ``slot_start`` instead of a
-change of slot number also serves a cell whose traffic always falls in the same slot
-number.
+active before the first load of the cell that starts after the request and has
+``slot_start`` set, or before the cell's first load after a core reset, once the drain has
+ended (interface note, section Commit). Format 0 occasions never cross a slot, so every
+occasion sees one set. Committing on ``slot_start`` instead of a change of slot number
+also serves a cell whose traffic always falls in the same slot number.
 
 Memories
 --------
@@ -787,7 +808,8 @@ record and register read with the model. Its runs are listed in ``design.json``.
    * - workload
      - full load on both cells with suppression, one cell at a third of full RB load bypassed, idle; prints the window bounds
    * - egress bound
-     - an assertion on every RB with ``eg_ready`` high, in every run
+     - an assertion in every run on each RB whose read cycle both of the testbench's schedule
+       copies agree on, with ``eg_ready`` high
    * - resets
      - each reset alone in mid-traffic, an access on every port in the first cycle after each reset ends, both resets at their minimum length alone and together from a random state and in each cycle of the APB handshake
    * - commits

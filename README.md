@@ -46,7 +46,7 @@ port-register skew of 54.8 ps (now 29.9 ps) and the clock transition of 109 ps a
 | routing, DRC, LVS, antennas | clean | 0 router markers, DRC and LVS pass (the kit's LVS traces metal only), no antenna rules in the kit | signoff |
 | static IR drop | 3% per rail | 2.28% (16.0 mV) on VDD, 1.91% on VSS | signoff `ir` |
 | sustained throughput | at least 170 M/s (locked goal) | 176.9 M/s | signoff `bench`, `goals` |
-| egress bound | 64 cycles | 46 cycles on every timed RB | every bench run |
+| egress bound | 64 cycles from the read of the RB's last entry (the cycle that drives the address of its first word) | 48 cycles on every timed RB, at 1, 2 and 3 lanes | bench runs on `a7b08e5` (runs/bench-bound.rst), an assertion in every bench run |
 | outline | 2:1, long side south, 53% with scan flops in; die at most 43,625 um2 (locked goal) | 52.81% at the floorplan, 56.53% in the final layout; die 295.38 x 147.69 um (43,625 um2) | own check `utilization`, signoff `goals` |
 | SLVT share | at most 28% of cells | 16.20% of functional cells | own check `slvt-share` |
 | idle, partial-load power at TT | at most 16%, 40% of full load | 12.9%, 23.1% (26.3 mW full load, cells only, extracted) | own check `power-windows` |
@@ -126,6 +126,11 @@ the release does not meet is the five-hour budget of `make signoff`, missed by 6
   2 lanes only, and the profile miter starts from the all-zero state and assumes the unit's
   `single_access` assertion. `make mutant-proofs` reruns the nine checks and their six
   controls (tb/mutants, about 25 minutes, outside CI).
+- The testbench asserts the egress bound only on RBs for which its two copies of the lane
+  schedule agree on the read cycle. The early copy does not wait the 3 cycles that a commit
+  adds before a bank starts, so the RBs of a bank that commits go untimed, and 157 of 1,241
+  RBs of the twelve bench runs at 2 lanes were not timed (runs/bench-bound.rst). The port rules for an APB reset against the `pclk` period, the
+  masks of an occasion and `ERROR.PROFILE_SAT` were read from the RTL and not run.
 - The scan shift simulation is zero-delay, with a 20 ps clock-to-output on the flop models,
   and the reset simulation covers both resets from time zero only (scripts' reports).
 - The SDC sets no slew limit on clock paths, so the flow does not see the clock transition
