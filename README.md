@@ -67,9 +67,8 @@ signoff adds from the specification's figure in the limits. The IR drop check to
 at that sum, about three times the specification's 1.5 mW, so its drop at the macros is
 pessimistic.
 
-CI (`.ci/run` in a fresh clone with an empty HOME, two flow threads) passed on `bb7dc6e` in
-30 min, beside the release run of clean-4's build. Later commits change only the run records
-and the README.
+CI (`.ci/run` in a fresh clone with an empty HOME, two flow threads) passed on `fa1a259` in
+12 min. Later commits change only the README.
 
 ## Release 1.1
 
